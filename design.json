@@ -1,0 +1,84 @@
+{
+  "top": "douz_gme",
+  "files": [
+    "rtl/gme_reset_sync.sv",
+    "rtl/gme_clock_gate.sv",
+    "rtl/gme_field_ram.sv",
+    "rtl/gme_weight_ram.sv",
+    "rtl/gme_recip.sv",
+    "rtl/gme_project.sv",
+    "rtl/gme_resid.sv",
+    "rtl/gme_monomial.sv",
+    "rtl/gme_lane.sv",
+    "rtl/gme_solver.sv",
+    "rtl/gme_vec_in.sv",
+    "rtl/gme_field_buf.sv",
+    "rtl/gme_seq.sv",
+    "rtl/gme_weight_map.sv",
+    "rtl/gme_res_out.sv",
+    "rtl/gme_cfg_regs.sv",
+    "rtl/douz_gme.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "douz_gme_tb",
+    "files": [
+      "tb/douz_gme_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/gme_model.py",
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Fixed-point arithmetic unit thesis: sections 2.4.1 and 2.5"
+    ]
+  }
+}

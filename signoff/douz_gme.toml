@@ -4,6 +4,10 @@
 include = "signoff/douz_gme.limits.toml"
 design  = "design.json"
 
+# clk_cfg is derived from the same source as clk_core, rising with every
+# second clk_core edge
+related_clocks = [["clk_core", "clk_cfg"]]
+
 [files]
 synth = "build/syn/douz_gme.v"
 def   = "build/pnr/6_final.def"
@@ -45,8 +49,6 @@ reason = "the scan chains are stitched by location after global placement"
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-related_clocks = [["clk_core", "clk_cfg"]]
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n"]

@@ -1,0 +1,755 @@
+..
+   ===========================================================================
+   spec.rst: Douz-GME specification, floorplan and clocking
+   ===========================================================================
+
+=========================
+Douz-GME specification
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Douz-GME estimates the global motion of a 3840 x 2160 field from the block
+motion vectors of the encoder's motion search. It fits an eight-parameter
+projective model to the 8,160 vectors of the 120 x 68 grid of 32 x 32 blocks by
+iteratively reweighted least squares, and sends the model and an 8-bit weight
+per block to the warp engine. The block is one flat ASAP7 macro, ``douz_gme``,
+with a 1.125 GHz core clock, about 50,000 placed cells and nine SRAM macros.
+
+A field arrives on the vector stream as one beat per block in raster order and
+is stored in a free half of a ping-pong field buffer. The beat's position in the
+field gives the block's column and row, so no coordinate is carried. When the
+field is complete, a fit of one to six passes runs over it. Each pass reads the
+field once, projects every block centre through the current model with one
+reciprocal per vector, weights the residual by the Tukey biweight against the
+pass's threshold and accumulates the weight times 23 monomials into 48-bit
+sums. After the pass the solver forms the 8 x 8 normal equations from the sums
+and solves them by Gaussian elimination. The solution is the model of the next
+pass. The final pass also writes the weights into the weight RAM, and one result
+frame then carries the model and the weight map out on the result stream.
+Configuration and status use an AXI4-Lite slave on a second clock at half the
+core frequency. Ports, registers and frames are specified in the Douz-GME
+interface specification.
+
+The block is built from the units in the following table. Each unit is one
+SystemVerilog module in a file of its name.
+
+===============  ==========================================================================
+Unit             Function
+===============  ==========================================================================
+gme_vec_in       Vector stream slave, input register, framing and field writer
+gme_field_buf    Eight field RAMs, half states, read address, field read register (p00)
+gme_project      Block coordinates, targets, numerators and denominator
+gme_recip        Unrolled restoring reciprocal of the denominator
+gme_resid        Projection, residual, squared norm, Tukey weight, rejection, inlier count
+gme_monomial     The 23 monomials, aligned with the weight
+gme_lane         Weight times monomial and K accumulators of 48 bits (LANES instances)
+gme_solver       Reciprocal of the threshold, identity load, Gaussian elimination
+gme_seq          Fit and pass sequencer, root clock-gate enables
+gme_weight_map   Packs 32 map bytes per word and writes the weight RAM
+gme_res_out      Result stream master
+gme_cfg_regs     AXI4-Lite slave, register file, crossings from the core
+gme_field_ram    Wrapper of fakeram7_2048x39
+gme_weight_ram   Wrapper of fakeram7_256x256
+gme_clock_gate   Wrapper of the integrated clock-gating cell
+gme_reset_sync   Two-flop reset synchroniser with test bypass
+===============  ==========================================================================
+
+The lane count ``LANES`` sets the size of the block. The 23 sums need 23 of the
+``LANES`` x K accumulator slots, where K is the issue interval in cycles, so
+K = 2 at 12 lanes and K = 3 at 8 lanes. Between 9 and 11 lanes K would still be
+3, and the extra multipliers would do no work, so ``LANES`` takes only the values
+12 (default) and 8. It is fixed after the first synthesis at whichever value
+comes nearer 50,000 placed cells.
+
+Arithmetic
+==========
+
+The arithmetic is bit exact. The reference model and the RTL compute the same
+value in every register that reaches an output.
+
+Conventions
+-----------
+
+Every narrowing rounds to nearest with ties toward plus infinity and then
+saturates. This is the arithmetic rounding of the thesis *Fixed-point arithmetic
+unit*, section 2.5. Every division is a restoring division of the magnitudes with
+the sign applied afterwards, as in section 2.4.1 of the same thesis, so the
+quotient is truncated toward zero. The following notation is used below.
+
+::
+
+   rnd(v, n)  = floor((v + 2^(n-1)) / 2^n)       rnd(v, 0) = v
+   sat(v, W)  = v clamped to [-2^(W-1), 2^(W-1) - 1]
+   usat(v, W) = v clamped to [0, 2^W - 1]
+   div(n, d)  = sign(n) sign(d) floor(abs(n) / abs(d))
+
+Number formats
+--------------
+
+The formats of the values in the vector pipeline and the solver are listed in
+the following table. Signed formats are named Qm.f with f fraction bits, and
+the Bits column gives the width, which fixes the range.
+
+========================  =============  ======  ===============================  ======================================
+Quantity                  Symbol         Bits    Format                           Range or note
+========================  =============  ======  ===============================  ======================================
+Block column, row         col, row       7, 7    unsigned                         0 to 119, 0 to 67
+Block centre              x_i, y_i       9, 8    signed, x = x_i / 2^7            -119 to 119, -67 to 67
+Stored motion             mvx, mvy       15, 14  signed quarter pel               saturated from 16 bits
+Measured target           u_i, v_i       16, 15  signed, u = u_i / 2^13           -24,000 to 23,999, -12,480 to 12,479
+Model parameters          a to h         24      Q3.20
+Numerators, denominator   nx, ny, dn     exact   units 2^-27                      before narrowing
+Narrowed                  nxq, nyq, dq   26      Q5.20
+Reciprocal                r              23      unsigned, 20 fraction bits       at most 2^22
+Projection                px, py         24      Q3.20
+Residual                  ex, ey         25      signed, units 2^-20              exact
+Squared norm              s              32      unsigned Q0.32
+Threshold                 THR            16      unsigned, T2 = 256 THR in Q0.32  1 to 65,535
+Threshold reciprocal      R              33      unsigned, floor(2^32 / THR)      65,537 to 2^32
+Weight                    w              16      unsigned Q0.16                   0 to 65,535
+Map byte                  mb             8       unsigned Q0.8                    0 to 255
+Monomial                  m              30      Q5.24
+Lane product              t              36      signed, units 2^-30
+Moment sum                S              48      Q18.30                           largest magnitude about 82,720
+========================  =============  ======  ===============================  ======================================
+
+Per-vector computation
+----------------------
+
+Vector n (0 to 8,159) of a field has the column col = n mod 120 and the row
+row = n div 120. With the stored motion mvx and mvy, the block centre and the
+measured target are exact integers.
+
+::
+
+   x_i = 2 col - 119                 y_i = 2 row - 67
+   u_i = 64 x_i + mvx                v_i = 64 y_i + mvy
+
+The coordinates are normalised to the frame centre by 2,048 pixels, so one
+pixel is 2^-11, and x = x_i / 2^7 is the centre of the block in that unit. The
+model (a, b, c, d, e, f, g, h) maps (x, y) to ((a x + b y + c) / D, (d x + e y +
+f) / D) with D = g x + h y + 1. The numerators and the denominator are first
+formed exactly in units of 2^-27 and then narrowed to units of 2^-20.
+
+::
+
+   nx  = a x_i + b y_i + 128 c          nxq = sat(rnd(nx, 7), 26)
+   ny  = d x_i + e y_i + 128 f          nyq = sat(rnd(ny, 7), 26)
+   dn  = g x_i + h y_i + 2^27           dq  = sat(rnd(dn, 7), 26)
+
+A vector with dq below the denominator floor is rejected (section 2.6). For the
+others, the reciprocal, the projection, the residual and its squared norm are
+computed as follows.
+
+::
+
+   r   = floor(2^40 / dq)                          (23 bits, at most 2^22)
+   px  = sat(rnd(nxq r, 20), 24)        py = sat(rnd(nyq r, 20), 24)
+   ex  = 128 u_i - px                   ey = 128 v_i - py
+   s   = usat(rnd(ex^2 + ey^2, 8), 32)
+
+For a rejected vector r may take any value, because the weight is zero
+whatever it is.
+
+Weight and rejection
+--------------------
+
+Pass p (1 to 6) uses the threshold THR = THRESH[p-1] of the committed set. THR
+is a squared residual in units of 2^-24, so a threshold of t pixels is
+THR = 4 t^2 (4 for one pixel, 4,096 for 32 pixels). The solver computes the
+per-pass reciprocal R = floor(2^32 / THR) once at the start of the pass. A vector
+is rejected (w = 0) if its type is not inter (0), if its texture is below
+TEX_MIN, if dq is below the denominator floor, or if s is at least
+T2 = 256 THR. Otherwise the Tukey biweight (1 - s / T2)^2 is formed in Q0.16.
+
+::
+
+   ratio = min(rnd(s R, 24), 65536)
+   om    = 65536 - ratio
+   w     = min(rnd(om^2, 16), 65535)
+   mb    = min(rnd(w, 8), 255)
+
+A vector with w other than zero is an inlier, and a pass counts its inliers
+(0 to 8,160). The map byte mb is zero for a rejected vector.
+
+Monomials and sums
+------------------
+
+Each of the 23 monomials is computed exactly from x_i, y_i, u_i, v_i and
+Q = u_i^2 + v_i^2, and rounded once to Q5.24 as m = sat(rnd(raw, shift), 30).
+The slot order, which is also the order of the sums, is given in the following
+table.
+
+====  ========  ==================  ===================  =====
+Slot  Monomial  Value               Raw before rounding  Shift
+====  ========  ==================  ===================  =====
+0     1         1                   2^24                 0
+1     x         x_i / 2^7           x_i 2^17             0
+2     y         y_i / 2^7           y_i 2^17             0
+3     x2        x_i^2 / 2^14        x_i^2 2^10           0
+4     xy        x_i y_i / 2^14      x_i y_i 2^10         0
+5     y2        y_i^2 / 2^14        y_i^2 2^10           0
+6     u         u_i / 2^13          u_i 2^11             0
+7     xu        x_i u_i / 2^20      x_i u_i 2^4          0
+8     yu        y_i u_i / 2^20      y_i u_i 2^4          0
+9     x2u       x_i^2 u_i / 2^27    x_i^2 u_i            3
+10    xyu       x_i y_i u_i / 2^27  x_i y_i u_i          3
+11    y2u       y_i^2 u_i / 2^27    y_i^2 u_i            3
+12    v         v_i / 2^13          v_i 2^11             0
+13    xv        x_i v_i / 2^20      x_i v_i 2^4          0
+14    yv        y_i v_i / 2^20      y_i v_i 2^4          0
+15    x2v       x_i^2 v_i / 2^27    x_i^2 v_i            3
+16    xyv       x_i y_i v_i / 2^27  x_i y_i v_i          3
+17    y2v       y_i^2 v_i / 2^27    y_i^2 v_i            3
+18    xq        x_i Q / 2^33        x_i Q                9
+19    yq        y_i Q / 2^33        y_i Q                9
+20    x2q       x_i^2 Q / 2^40      x_i^2 Q              16
+21    xyq       x_i y_i Q / 2^40    x_i y_i Q            16
+22    y2q       y_i^2 Q / 2^40      y_i^2 Q              16
+====  ========  ==================  ===================  =====
+
+Slot 23 is unused and never accumulates. Each lane product is
+t = rnd(w m, 10) in units of 2^-30, and each sum S[k] is the plain two's
+complement sum of t over the vectors of the pass, cleared at the start of the
+pass.
+
+The binary point of the sums is fixed at 30 fraction bits, which leaves 18
+integer bits with the sign (Q18.30). The largest monomial is xq, whose
+magnitude is at most (119 / 128) x 10.90 = 10.14 at a corner block with both
+motion components saturated, and no monomial reaches 16. A weight is below one, so the magnitude of a sum is below
+8,160 x 10.14 = 82,720 in practice and below 8,160 x 16 = 130,560 < 2^17 in
+any case. The 48-bit sum cannot overflow, so it needs no saturation. Each
+product is rounded once to 2^-30, so the rounding error of a sum is at most
+8,160 x 2^-31, about 2^-18.
+
+Floors
+------
+
+Three floors keep the arithmetic away from division by zero or by a value so
+small that the result saturates.
+
+- The denominator floor is 2^18 in units of 2^-20 (0.25). A vector whose model
+  denominator is below it lies near or beyond the model's horizon and is
+  rejected. The floor also bounds the reciprocal to 2^22 (23 bits).
+- The minimum inlier count is 4. Each vector gives two equations, and eight
+  parameters need at least four vectors in general position.
+- The pivot floor is 2^14 in units of 2^-30 (2^-16). A pivot below it means
+  that the normal equations are singular or nearly so.
+
+A fit that fails the inlier or pivot check stops (section 4).
+
+Vector pipeline
+===============
+
+The pipeline reads one vector every K cycles from the field buffer and never
+stalls. Lane l owns the slots l K + j (j = 0 to K - 1). In phase j of a vector
+it multiplies the weight by that slot's monomial and adds the product into its
+accumulator j, so every 48-bit accumulate is a single-cycle add. The valid bit of
+a vector travels with its data. A pass ends when its last vector has been
+accumulated.
+
+Latency
+-------
+
+The latency ``LAT_ACC`` is the number of clk_core cycles from the cycle in
+which the field RAM is addressed to the cycle in which the vector's phase-0
+product is added into its accumulator. It is fixed, and the accumulate of the
+last phase follows K - 1 cycles later. The specification's requirements bound
+the field read to the accumulator update to 40 cycles, so
+``LAT_ACC`` + K - 1 is at most 40, which gives at most 39 cycles at 12 lanes
+and 38 at 8 lanes. An assertion inside the design checks that every phase-0
+accumulate of lane 0 happens exactly ``LAT_ACC`` cycles after its vector's
+address cycle.
+
+Stage plan
+----------
+
+Every pipeline register carries its stage in its name, with the suffix ``_p``
+and two digits. Stage p00 is the field read register, loaded in the cycle after
+the RAM is addressed. The planned division into stages is given in the
+following table. The final table is taken from the datapath's synthesis.
+
+========  ==============  ============================================================================
+Stage     Unit            Work
+========  ==============  ============================================================================
+address   gme_field_buf   bank select and address of vector n, one vector every K cycles
+p00       gme_field_buf   field read register with the stored word, column and row
+p01-p03   gme_project     x_i, y_i, u_i, v_i, then the six 24 x 9 products summed into nx, ny, dn
+p04       gme_project     rounding and saturation to 26 bits, denominator floor compare
+p05-p12   gme_recip       23 quotient bits, three per stage (two in the last)
+p13-p14   gme_resid       nxq r and nyq r, rounding and saturation to px, py
+p15-p17   gme_resid       residuals, squares and their sum, rounding to s
+p18-p19   gme_resid       s R, ratio and 1 - ratio
+p20-p21   gme_resid       squared weight, rejection, map byte, inlier count
+p22-p23   gme_lane        w m product and rounding to t
+p24       gme_lane        48-bit accumulate of phase 0
+========  ==============  ============================================================================
+
+The plan gives a ``LAT_ACC`` of about 26 cycles, about 13 under the bound at
+12 lanes. The monomials are formed in parallel in ``gme_monomial`` from p01 on
+and wait in registers for the weight. Every stage
+between p00 and the accumulators holds close to a full period of logic, and the
+worst paths of all stages must lie within 130 ps of each other at the slow
+corner. A value that only waits for alignment may ride in a short stage, but
+each stage's worst path is real logic.
+
+The parameter registers (``param_a`` to ``param_h``) fan out to every
+projection multiplier, and the weight to every lane. They are written once in
+the RTL. A script on the placed database clones them from placed timing and
+lists every clone with its slack before and after.
+
+Solver
+======
+
+The solver (``gme_solver``) runs three operations on the gated clk_core. RECIP
+computes R = floor(2^32 / THR) by restoring division. IDENTITY loads the model
+a = e = 2^20 with all other parameters zero. SOLVE forms and solves the normal
+equations from the 23 sums and the inlier count.
+
+Algorithm
+---------
+
+SOLVE stops with status 1 if the inlier count is below 4, and leaves the model
+unchanged. Otherwise it builds the 8 x 8 matrix A and the right side b from the
+sums, in the unknown order (a, b, c, d, e, f, g, h), with neg(v) = sat(-v, 48).
+
+::
+
+   a: Sxx     Sxy     Sx     0       0       0      -Sx2u   -Sxyu  | Sxu
+   b: Sxy     Syy     Sy     0       0       0      -Sxyu   -Sy2u  | Syu
+   c: Sx      Sy      S1     0       0       0      -Sxu    -Syu   | Su
+   d: 0       0       0      Sxx     Sxy     Sx     -Sx2v   -Sxyv  | Sxv
+   e: 0       0       0      Sxy     Syy     Sy     -Sxyv   -Sy2v  | Syv
+   f: 0       0       0      Sx      Sy      S1     -Sxv    -Syv   | Sv
+   g: -Sx2u   -Sxyu   -Sxu   -Sx2v   -Sxyv   -Sxv   Sx2q    Sxyq   | -Sxq
+   h: -Sxyu   -Sy2u   -Syu   -Sxyv   -Sy2v   -Syv   Sxyq    Sy2q   | -Syq
+
+A minus sign stands for neg(). The sums are named after their monomials
+(section 2.5), so Sxx is slot 3 and Sxu is slot 7. All entries are 48-bit Q18.30.
+
+Forward elimination with partial pivoting runs for k = 0 to 7. The pivot row is
+the first row from k to 7 with the largest magnitude in column k, taken as a
+48-bit unsigned value. If that magnitude is below the pivot floor the solve stops
+with status 2 and the model is unchanged. Otherwise the pivot row is swapped with
+row k, right side included, and every row i below it is updated in ascending
+order.
+
+::
+
+   f       = div(A[i][k] 2^30, A[k][k])                       (32-bit signed)
+   A[i][j] = sat(A[i][j] - rnd(f A[k][j], 30), 48)    for j = k+1 .. 7
+   b[i]    = sat(b[i]    - rnd(f b[k],    30), 48)
+
+Back substitution runs for i = 7 down to 0, with the inner loop over j from 7
+down to i + 1. The magnitude of each quotient is clamped to 2^47 - 1 before its
+sign is applied.
+
+::
+
+   acc  = b[i]
+   acc  = sat(acc - rnd(A[i][j] x[j], 30), 48)        for j = 7 .. i+1
+   x[i] = sat(div(acc 2^30, A[i][i]), 48)
+
+The new model is param[i] = sat(rnd(x[i], 10), 24), with status 0.
+
+Cycle budget
+------------
+
+The operations of one RECIP and one SOLVE are counted in the following table.
+
+====================  ======================  ==============================================
+Step                  Operations              Work per operation
+====================  ======================  ==============================================
+RECIP                 1 division              33 quotient bits
+Load                  23 sum reads            one sum per cycle through sum_sel
+Pivot search          36 compares             48-bit magnitudes
+Elimination factors   28 divisions            31 quotient bits, f at most 2^30 in magnitude
+Elimination updates   168 multiply-subtracts  32 x 48 product, rounding, 48-bit saturation
+Back products         28 multiply-subtracts   48 x 48 product, rounding, 48-bit saturation
+Back divisions        8 divisions             48 quotient bits, magnitude clamped
+Output                8 roundings             Q18.30 to Q3.20 with saturation
+====================  ======================  ==============================================
+
+RECIP and SOLVE together must take at most 2,500 clk_core cycles at 12 lanes
+and 3,400 at 8 lanes (section 5.2). The count of every operation is independent
+of the data, so that the firmware's pass schedule is cycle exact. A SOLVE that
+stops early takes its own fixed count. With one divider that yields one
+quotient bit per cycle, the 1,285 quotient bits take 1,285 cycles, and a
+multiplier that retires one multiply-subtract every four cycles takes 784,
+about 2,150 cycles in all. The exact counts are given by the solver's RTL and
+entered in the following table.
+
+==================================  ===========  ==========
+Operation                           Cycles       Source
+==================================  ===========  ==========
+RECIP                               planned      planned
+IDENTITY                            planned      planned
+SOLVE, success                      planned      planned
+SOLVE, stop at the inlier check     planned      planned
+SOLVE, stop at pivot k              planned      planned
+==================================  ===========  ==========
+
+Fits
+====
+
+Sequencing
+----------
+
+A fit starts when a half holds a complete field, no fit is running and the
+previous fit's last solve is done. Fields are fitted in their order of arrival.
+At the start the sequencer samples the committed set (PASSES, TEX_MIN and
+THRESH[0] to THRESH[5]) and loads the identity model, so pass 1 of every fit
+starts from a = e = 1. The first threshold must therefore cover the largest
+global motion expected.
+
+Pass p of P runs RECIP of THRESH[p-1], reads the field's 8,160 vectors in order
+one every K cycles, and runs SOLVE after the last accumulate. Before the final
+pass reads its first vector, the previous result frame must have left
+completely, because the final pass writes the weight RAM that the frame reads.
+The half is freed when the final pass has read its last vector, or when the fit
+stops early. After the last solve, or after an early stop, the result frame is
+queued behind the previous frame. A fit that stops before its final pass sends
+an all-zero map.
+
+Throughput and latency
+----------------------
+
+A six-pass fit must finish within 150 us of its field's last vector, which is
+168,729 cycles of 0.889 ns. The bound holds for a field whose last vector
+arrives after the previous fit has finished, which at one field per 8.33 ms
+frame is always so. A field that arrives sooner waits, and its latency counts
+from the start of its fit. The cycle budget of a six-pass fit is derived in the
+following table, with a pass taken as 8,160 K cycles plus 40 for the pipeline
+fill.
+
+=====================================  ==============  ==============
+Step                                   12 lanes, K=2   8 lanes, K=3
+=====================================  ==============  ==============
+One pass, 8,160 K + 40                 16,360          24,520
+Six passes                             98,160          147,120
+Six RECIP and SOLVE, 2,500 each        15,000          15,000
+Result frame, 1,025 beats              1,025           1,025
+Total                                  114,185         163,145
+Margin to 168,729                      54,544 (32%)    5,584 (3.3%)
+=====================================  ==============  ==============
+
+At 8 lanes the six solves may take (168,729 - 147,120 - 1,025) / 6 = 3,430
+cycles each, so the solver is sized for 3,400 in that case. The fit latency
+is measured by the testbench's workload from the acceptance of a six-pass
+fit's last vector to the acceptance of its result frame's last beat, with
+res_tready held high.
+
+Memories
+========
+
+The field buffer is eight fakeram7_2048x39 macros. Half 0 is banks 0 to 3 and
+half 1 is banks 4 to 7. Vector n of a field is stored in bank n[12:11] of its
+half at address n[10:0], so a pass reads one bank at a time and the other banks
+hold ce_in low. The weight map is one fakeram7_256x256. Word k (0 to 254) holds
+the map bytes of blocks 32k to 32k + 31, byte j in bits 8j + 7 to 8j. Both RAMs
+have a one-cycle read and no write mask, and a write replaces the whole word.
+
+The kit's simulation models OR each write into the old word, and the 256 x 256
+has no usable SystemVerilog model. The project supplies its own model of each
+macro, which overwrites on a write and drives rd_out unknown while ce_in is
+low. It is named as the macro's model in every RTL and netlist simulation. The
+only Liberty view of each macro is typical, so timing and power figures that rest
+on it are estimates.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+The block has two clocks, listed in the following table. They come from one
+generator in the SoC and are phase aligned, so every path between them is timed
+as synchronous and no crossing needs a synchroniser.
+
+========  ========  ==========  ==============================================
+Clock     Period    Frequency   Loads
+========  ========  ==========  ==============================================
+clk_core  0.889 ns  1.125 GHz   streams, field buffer, pipeline, lanes, solver,
+                                weight RAM, sequencer
+clk_cfg   1.778 ns  562.5 MHz   AXI4-Lite slave and register file
+========  ========  ==========  ==============================================
+
+clk_cfg rises with every second rising edge of clk_core. The two trees are
+balanced against each other, because the paths between them are timed with the
+skew of both.
+
+Root clock gates
+----------------
+
+Four integrated clock gates (``gme_clock_gate``) stand at the root of the
+clk_core tree. They stop the clock of every large register group when it has no
+work, as given in the following table. The planned assignment is confirmed by
+the control RTL.
+
+=============  ===============================================  =====================
+Gate           Registers behind it                              Enabled while
+=============  ===============================================  =====================
+pipeline       field read register, projection, reciprocal,     a pass reads or its
+               residual, monomials, lanes and accumulators,     last vector is in
+               weight map                                       flight
+solver         solver                                           an operation runs
+writer         field writer                                     the input register
+                                                                holds a beat
+result         result stream                                    a frame is queued or
+                                                                leaving
+=============  ===============================================  =====================
+
+The vector handshake and its input register, the sequencer, the half states,
+the gate enables and the reset synchronisers run on the ungated clk_core. The
+writer's gate is enabled by the valid bit of the input register, so a beat
+accepted while the writer's clock is stopped is held until the writer's first
+gated edge. The test enable of every gate is tied to test_mode or scan_en, so
+scan shift reaches every register.
+
+The gates are at the root, so they receive the clock before any register does.
+Their enable registers are clocked from the root too and placed beside the
+gates. The logic that feeds an enable register is launched from registers at
+the leaves of the tree, so it has the period less the insertion delay. With a
+planned insertion delay of 300 ps, 27 ps of uncertainty and about 90 ps of
+clock-to-output and setup, about 470 ps remain for that logic. The enable
+registers hold simple decoded state for this reason.
+
+Resets
+------
+
+Each domain has an active-low reset pin, rst_core_n and rst_cfg_n. The pin goes
+through ``gme_reset_sync``, two flops with no asynchronous reset that sample the
+pin as data, so the internal reset both asserts and releases on clock edges and
+live logic never sees an unclocked change. The internal reset (rst_core,
+rst_cfg, active high) is a synchronous reset of every register of its domain.
+It also forces every root gate's enable register to 1, so that the registers
+behind a closed gate see their reset, and it masks the handshake outputs. The
+masks are driven by a second synchroniser instance placed beside the port
+registers, so they change only at clock edges. In test_mode the synchroniser's
+output follows the pin through a multiplexer, so the tester controls the reset
+directly. The synchroniser flops are the only registers without scan.
+
+The sequence that follows the falling edge of a reset pin is given in the
+following table, counted in edges of the domain's clock from the first edge that
+samples the pin low. A pin that changes inside a flop's setup and hold window
+can move that first edge by one cycle.
+
+====  =================================================================
+Edge  Event
+====  =================================================================
+1     first synchroniser flop samples the pin low
+2     internal reset asserted, handshake outputs masked low
+3     every ungated register of the domain is reset, every gate enable
+      register is set to 1
+4     first gated edge, every register behind a root gate is reset
+====  =================================================================
+
+After the pin rises, the internal reset releases on the second edge that
+samples it high, and the first transfer at a port can complete on the following
+edge. The minimum reset length is 8 cycles of the domain's clock, 7.112 ns for
+rst_core_n and 14.224 ns for rst_cfg_n. It is derived from the following
+items.
+
+=================================================  ======
+Item                                               Edges
+=================================================  ======
+pin change inside the first flop's window          1
+two synchroniser flops                             2
+gate enable register                               1
+gate latch and one gated edge                      1
+margin                                             3
+total                                              8
+=================================================  ======
+
+The effect of each reset on the ports and registers, and of both together, is
+specified in the Douz-GME interface specification.
+
+Crossings
+---------
+
+Every crossing between the domains is timed as synchronous. Signals that the
+core sends to the register file are of two kinds. Events (fit done, fit
+failed, field short, field long) are pulses held for two clk_core cycles, one
+full clk_cfg cycle, so that the register file samples each exactly once. The
+fit results (model, last cause, fit count) and the live status bits are levels,
+held stable by the core from one fit end to the next, and the register file
+copies the results on the fit-done event. Signals that the register file sends
+to the core are the committed set, which changes only on a COMMIT and is
+sampled by the core at a fit start.
+
+Modes
+-----
+
+Two modes are signed off. In ``func`` clk_core runs at 0.889 ns and clk_cfg at
+1.778 ns with test_mode and scan_en low. In ``shift`` both clocks run at 5.0 ns
+(200 MHz) with test_mode and scan_en high.
+
+Power
+=====
+
+The block has one supply and no power gating. A fit fills less than a
+fiftieth of each frame, so the idle standard-cell power must be at most 15% of
+the full-load power. Idle means both clocks running with no fit, no vector
+traffic and no result frame. Full load means a fit in progress with the vector
+stream writing the other half.
+
+In idle the four root gates are closed and every RAM holds ce_in low. What
+remains is the clock root up to the gates, the registers on the ungated clocks
+and the leakage of every cell. The ungated registers are the register file on
+clk_cfg (about 550 flops) and the vector input register, sequencer and crossing
+registers on clk_core (about 450), against about 13,000 flops behind the gates.
+These counts are planned and are replaced by those of the first synthesis.
+SLVT cells, which leak most, are limited to 32% of all cells, and LVT is
+unrestricted. The ratio is measured on the final
+netlist from the idle and full-load windows of the workload.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 1.3 times as wide as it is tall, sized for 52%
+utilisation (cells and macros over the core). The planned figures are derived in
+the following table and are recomputed from the first synthesis.
+
+===============================================  ================
+Item                                             Area or size
+===============================================  ================
+standard cells, 50,000 at a mean of 0.16 um2     8,000 um2
+eight fakeram7_2048x39, 20.33 x 166.6 um         27,096 um2
+one fakeram7_256x256, 33.25 x 84.0 um            2,793 um2
+cells and macros                                 37,889 um2
+core at 52%                                      72,863 um2
+outline at 1.3:1                                 308 x 237 um
+utilisation of that outline                      51.9%
+===============================================  ================
+
+Placement
+---------
+
+Logic flows from west to east. The macros and the main groups of cells are
+placed as given in the following table.
+
+======================  ============================================================
+Object                  Placement
+======================  ============================================================
+field RAMs              one row flush with the north core edge in four pairs, bank k
+                        of half 0 at MY and bank k of half 1 at R0, pins facing a
+                        channel of about 12 um, from about x = 45 um to x = 256 um
+                        (210.6 um)
+
+field read registers    in the channels, at the height of the read-data pins (the
+                        lowest 68 um of each macro)
+
+weight RAM              flush with the north-east corner, R0, pins facing west
+
+vector input            west end, beside its pins
+
+register file           west end, beside its pins
+
+pipeline                band south of the RAM row, west to east
+
+lanes and solver        east end, south of the weight RAM
+
+result stream           east end, beside its pins on the east edge
+======================  ============================================================
+
+The RAMs are 166.6 um tall and their read data leaves from the lowest 68 um, so
+the field read registers stand in the channels beside those pins. The read
+stage has the period less the RAM's 218 ps clock-to-output with 10% derate
+(240 ps), 27 ps of uncertainty and about 70 ps of setup and skew, which leaves
+about 0.55 ns for the bank select and the wire to the read register. This
+figure rests on the RAM's typical-only view and is an estimate.
+
+Pins
+----
+
+Each interface has its own edge, and the pin counts per edge are given in the
+following table. Signals use M1 to M7.
+
+======  =====  ==================================================  ============
+Edge    Pins   Interfaces                                          Edge per pin
+======  =====  ==================================================  ============
+west    174    vector stream (67), AXI4-Lite and interrupt (107)   1.36 um
+east    67     result stream                                       3.54 um
+south   38     clocks (2), resets (2), test_mode, scan (33)        8.11 um
+======  =====  ==================================================  ============
+
+Power grid
+----------
+
+M8 and M9 carry only the power mesh, and the supply pins of the block are on
+M9. The static IR drop must be at most 3% of the supply on each rail (21 mV at
+the 0.70 V of the typical corner at which it is analysed), at the workload's
+power with 5 mW added for each field RAM and 8 mW for the weight RAM (48 mW for
+the nine). The SoC feeds the block through bumps, modelled as feed points on
+M9 at a pitch of 50 um per rail, about 24 per rail over the outline. The pitch
+is confirmed by the layout.
+
+Port timing
+===========
+
+The external delays of each interface are the specification's requirements and
+are given in the following table, with the part of the period that is left
+inside the block after uncertainty. Every port has its register beside the pin,
+and a handshake output passes only its reset mask after that register.
+
+===========  ========  ========  ==============  ================
+Interface    Clock     Period    Delay in, out   Left in block
+===========  ========  ========  ==============  ================
+``vec_``     clk_core  889 ps    356 ps          506 ps
+``res_``     clk_core  889 ps    444 ps          418 ps
+``cfg_``     clk_cfg   1,778 ps  800 ps          951 ps
+===========  ========  ========  ==============  ================
+
+The minimum external delay is 0 in every case, so every port path must meet
+hold with the 8 ps hold uncertainty. The delays count from the mean clock
+arrival at the port registers. The reset pins are asynchronous inputs to
+the synchronisers and carry a bound rather than a budget. test_mode is static.
+
+Test
+====
+
+The design is full scan with 16 chains, stitched by location after global
+placement. Chains do not cross clock domains. Chain 0 holds the clk_cfg flops
+and chains 1 to 15 the clk_core flops, gated clocks included, with lengths
+balanced within each domain. ASAP7's scan flop has only an inverted output, so
+a chain inverts at each flop. The reset synchronisers' flops, including their
+copies beside the ports, are the only unscanned registers. The scan ports stand
+in the RTL with scan_out tied low until stitching. Chain lengths are taken from
+the stitched netlist.
+
+Sign-off
+========
+
+The block signs off at the slow corner (SS, 0.63 V, 100 C) for setup and at
+the slow and fast corners for hold, in both modes, with 5% on-chip variation
+(10% on the RAMs, which have only a typical view). The sign-off command also
+checks the testbench on the RTL and the netlists, coverage, mutants,
+equivalence, clock-domain crossings, electrical rules, placement, routing, DRC
+and LVS. The targets are listed in the following table with the check that
+measures each.
+
+====================================  ========================  ======================
+Target                                Limit                     Measured by
+====================================  ========================  ======================
+clk_core and clk_cfg periods in func  0.889 ns, 1.778 ns        sign-off timing
+clock uncertainty                     27 ps setup, 8 ps hold    sign-off timing
+port budgets                          section 10                sign-off timing
+static IR drop per rail               3%                        sign-off power grid
+fit latency, six passes               168,729 cycles            workload figure
+field read to accumulator             40 cycles                 project script
+stage balance, p00 to accumulators    130 ps                    project script
+parameter clones                      listed with slack         project script
+idle over full-load power             15%                       project script
+SLVT share of cells                   32%                       project script
+utilisation, pins, macros, chains     sections 9 and 11         layout checker
+scan shift through every chain        16 chains                 project simulation
+control outputs after reset           never unknown             four-state simulation
+====================================  ========================  ======================

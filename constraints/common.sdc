@@ -1,0 +1,21 @@
+# ==============================================================================
+# common.sdc  margins, derates and port environment
+# ==============================================================================
+
+# Clock margins
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The RAMs have a typical view only, so their own delays take 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+
+# Port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]

@@ -1,0 +1,84 @@
+# ==============================================================================
+# tools.mk  tool commands and their make rules
+# ==============================================================================
+# Included by the root Makefile. Only this folder names the team's tools.
+
+THREADS    ?= 4
+ASAP7      ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_NLDM := $(ASAP7)/lib/NLDM
+
+# ------------------------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------------------------
+SYNTH    := gatesyn
+PNR      := laypnr -no_init -no_splash -threads $(THREADS)
+SIM      := poppy sim
+EQUIV    := eqcheck
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# Slow-corner views, in synthesis order
+SLOW_LIBS := $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+             $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA, \
+               $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
+             $(ASAP7_NLDM)/fakeram7_2048x39.lib $(ASAP7_NLDM)/fakeram7_256x256.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(SYN_NETLIST): $(RTL_FILES) $(SYN_SDC) constraints/common.sdc constraints/interfaces.sdc \
+                tools/synth.tcl scripts/ci/vt_share.py
+	@mkdir -p $(SYN_DIR)
+	$(SYNTH) tools/synth.tcl out $(SYN_DIR) lanes $(LANES) sdc $(SYN_SDC) threads $(THREADS) \
+	  inc "$(RTL_INC)" -- $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(SYN_DIR)/synth.log | cut -c1-300
+	python3 scripts/ci/vt_share.py $@ --output $(SYN_DIR)/vt.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence of the flow's last netlist with the RTL
+# ------------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below. The scan chains are
+# held in functional mode and their outputs are not compared.
+EQUIV_DIR := $(BUILD)/equiv
+
+$(EQUIV_DIR)/in/net.v: $(EQUIV_SOURCE) scripts/ci/write_netlist.tcl scripts/ci/drop_output.py
+	@mkdir -p $(EQUIV_DIR)/in
+	DEF=$(EQUIV_SOURCE) OUT=$(EQUIV_DIR)/in/full.v $(PNR) -exit scripts/ci/write_netlist.tcl \
+	  > $(EQUIV_DIR)/write_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1; }
+	python3 scripts/ci/drop_output.py $(EQUIV_DIR)/in/full.v $@ --top $(DESIGN) --port scan_out
+
+$(EQUIV_DIR)/in/ref.v: $(RTL_FILES)
+	@mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) \
+	  $(addprefix -I ,$(RTL_INC)) --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found \
+	  -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+
+$(EQUIV_DIR)/job.yaml: $(SYN_NETLIST) tools/tools.mk
+	@mkdir -p $(EQUIV_DIR)/in
+	rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(foreach lib,$(SLOW_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
+	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_cfg']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $@
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
+	rm -f $@
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > run.log 2>&1 \
+	  || { tail -5 run.log; exit 1; }
+	grep -m1 "Verdict" $(EQUIV_DIR)/run.log | cut -c1-400
+	touch $@

@@ -1,0 +1,53 @@
+# ==============================================================================
+# Makefile  Douz-GME build, checks and sign-off
+# ==============================================================================
+
+DESIGN    := douz_gme
+LANES     ?= 12
+THREADS   ?= 4
+BUILD     := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# RTL as the design description lists it
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INC   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+
+# Synthesis
+SYN_DIR     := $(BUILD)/syn
+SYN_NETLIST := $(SYN_DIR)/$(DESIGN).v
+SYN_SDC     := constraints/flow.sdc
+
+# Layout stages up to placement
+PNR_DIR ?= $(BUILD)/pnr
+-include flow/flow.mk
+
+# The flow's placed design, which CI checks
+PLACED_DEF   := $(PNR_DIR)/2_place.def
+EQUIV_SOURCE := $(PLACED_DEF)
+
+include tools/tools.mk
+
+.PHONY: synth equiv early vt ci signoff versions
+
+synth: $(SYN_NETLIST)
+
+$(PLACED_DEF): $(PNR_DIR)/2_place.odb
+
+equiv: $(EQUIV_DIR)/pass
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+vt: $(PLACED_DEF)
+	python3 scripts/ci/vt_share.py $(PLACED_DEF) --output $(PNR_DIR)/vt.txt
+
+ci:
+	python3 scripts/ci/run.py
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+versions:
+	@$(TOOL_VERSIONS)

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# run.py  continuous-integration steps and their tally
+# ==============================================================================
+"""Run the CI steps in order, log each under build/ci, and print a tally."""
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+
+SIGNOFF_CONFIG = "signoff/douz_gme.toml"
+
+# name, command, steps it needs, time-out in seconds
+STEPS = [
+    ("function", ["signoff", "run", SIGNOFF_CONFIG, "--only", "lock,design,bench"], [], 600),
+    ("synthesis", ["make", "synth"], [], 600),
+    ("placement", ["make", "place"], ["synthesis"], 900),
+    ("layout", ["make", "check_layout"], ["placement"], 300),
+    ("vt-share", ["make", "vt"], ["placement"], 60),
+    ("equivalence", ["make", "equiv"], ["placement"], 900),
+    ("early", ["make", "early"], ["placement"], 600),
+]
+
+
+def run_step(name, command, timeout, log_dir):
+    log_path = os.path.join(log_dir, f"{name}.log")
+    start = time.monotonic()
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+            passed = result.returncode == 0
+            note = f"exit {result.returncode}"
+        except subprocess.TimeoutExpired:
+            passed = False
+            note = f"timed out after {timeout} s"
+        except OSError as error:
+            passed = False
+            note = f"could not start: {error}"
+    seconds = time.monotonic() - start
+    return passed, note, seconds, log_path
+
+
+def tail(path, lines=25):
+    with open(path, errors="replace") as log:
+        return log.readlines()[-lines:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--only", help="comma-separated step names")
+    parser.add_argument("--log-dir", default="build/ci")
+    args = parser.parse_args()
+
+    os.makedirs(args.log_dir, exist_ok=True)
+    chosen = set(args.only.split(",")) if args.only else None
+    results = {}
+    for name, command, needs, timeout in STEPS:
+        if chosen is not None and name not in chosen:
+            continue
+        failed_needs = [need for need in needs if results.get(need) is False]
+        if failed_needs:
+            results[name] = False
+            print(f"FAIL  {name:<12} not run: {', '.join(failed_needs)} failed", flush=True)
+            continue
+        print(f"....  {name:<12} {' '.join(command)}", flush=True)
+        passed, note, seconds, log_path = run_step(name, command, timeout, args.log_dir)
+        results[name] = passed
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<12} {note}, {seconds:.0f} s, log {log_path}", flush=True)
+        if not passed:
+            sys.stdout.writelines("      " + line for line in tail(log_path))
+
+    passed = sum(1 for value in results.values() if value)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -126,7 +126,8 @@ The field buffer has two halves. A half is free when it is neither being
 written, nor holding a complete field that waits for its fit, nor being fitted.
 Outside reset, vec_tready is high while the writer holds a half for the field in
 progress, while a half is free for a new field, or while the writer is
-discarding. After a core reset the writer takes half 0 first. Later it takes
+discarding. It may also be low for one cycle after a beat with vec_tlast, while
+the writer closes the field. After a core reset the writer takes half 0 first. Later it takes
 the free half, and if both are free, the one that it did not write last.
 
 Fields are fitted in their order of arrival. A half is freed when the final pass
@@ -218,20 +219,20 @@ register is written on the edge at which both handshakes complete, and
 cfg_bvalid is asserted from the next edge until cfg_bready takes it. A read is
 accepted while cfg_arvalid is high and no read response is pending. The data is
 the register's value before the accepting edge, and cfg_rvalid is asserted from
-the next edge until cfg_rready takes it. Address bits 1:0 are ignored. The effect
-and response of each access are given in the following table (OKAY is 2'b00,
-SLVERR is 2'b10).
+the next edge until cfg_rready takes it. An address whose bits 1:0 are not 0 is
+unmapped. The effect and response of each access are given in the following
+table (OKAY is 2'b00, SLVERR is 2'b10).
 
 =======  ==================  ==============================================  ========
 Access   Target              Effect                                          Response
 =======  ==================  ==============================================  ========
 write    RW register         bytes with their strobe set are written         OKAY
 
-write    CTRL                bit 0 set requests a COMMIT, strobes are not    OKAY
-                             used
+write    CTRL                bit 0 set with cfg_wstrb[0] set requests a      OKAY
+                             COMMIT
 
-write    STATUS              each sticky bit written with 1 is cleared,      OKAY
-                             strobes are not used
+write    STATUS              with cfg_wstrb[0] set, each sticky bit written  OKAY
+                             with 1 is cleared
 
 write    other RO register   ignored                                         OKAY
 

@@ -274,28 +274,29 @@ and two digits. Stage p00 is the field read register, loaded in the cycle after
 the RAM is addressed. The planned division into stages is given in the
 following table. The final table is taken from the datapath's synthesis.
 
-========  ==============  ============================================================================
+========  ==============  ==========================================================================================
 Stage     Unit            Work
-========  ==============  ============================================================================
+========  ==============  ==========================================================================================
 address   gme_field_buf   bank select and address of vector n, one vector every K cycles
 p00       gme_field_buf   field read register with the stored word, column and row
-p01-p03   gme_project     x_i, y_i, u_i, v_i, then the six 24 x 9 products summed into nx, ny, dn
-p04       gme_project     rounding and saturation to 26 bits, denominator floor compare
-p05-p12   gme_recip       23 quotient bits, three per stage (two in the last)
-p13-p14   gme_resid       nxq r and nyq r, rounding and saturation to px, py
-p15-p17   gme_resid       residuals, squares and their sum, rounding to s
-p18-p19   gme_resid       s R, ratio and 1 - ratio
-p20-p21   gme_resid       squared weight, rejection, map byte, inlier count
-p22-p23   gme_lane        w m product and rounding to t
-p24       gme_lane        48-bit accumulate of phase 0
-========  ==============  ============================================================================
+p01       gme_project     x_i, y_i, u_i, v_i, denominator dn narrowed to dq, floor compare
+p02-p09   gme_recip       23 quotient bits of r, three per stage, with nx and ny formed alongside in gme_project
+p10       gme_resid       nxq r and nyq r, rounded and saturated to px and py
+p11       gme_resid       residuals ex and ey
+p12       gme_resid       squared norm s
+p13       gme_resid       s R and ratio, monomial squares in gme_monomial
+p14       gme_resid       weight w and rejection, monomial products in gme_monomial
+p15       gme_lane        map byte and inlier count in gme_resid, low part of w m
+p16       gme_lane        high part of w m and 48-bit accumulate of phase 0
+========  ==============  ==========================================================================================
 
-The plan gives a ``LAT_ACC`` of about 26 cycles, about 13 under the bound at
-12 lanes. The monomials are formed in parallel in ``gme_monomial`` from p01 on
-and wait in registers for the weight. Every stage
-between p00 and the accumulators holds close to a full period of logic, and the
-worst paths of all stages must lie within 130 ps of each other at the slow
-corner. A value that only waits for alignment may ride in a short stage, but
+The plan gives a ``LAT_ACC`` of 17 cycles, 22 under the bound at 12 lanes, so
+stages can still be added where a stage does not meet the period. The
+monomials are formed in parallel in ``gme_monomial`` and meet the weight at
+p15. The lane product is split so that the 48-bit accumulate adds the high part
+of w m and the rounded low part exactly. Every stage between p00 and the
+accumulators holds close to a full period of logic, and the worst paths of all
+stages must lie within 130 ps of each other at the slow corner. A value that only waits for alignment may ride in a short stage, but
 each stage's worst path is real logic.
 
 The parameter registers (``param_a`` to ``param_h``) fan out to every

@@ -381,6 +381,7 @@ class PassResult:
     map_bytes: list
     status: int = STATUS_OK
     params_out: tuple = None
+    trace: list = None
 
 
 @lru_cache(maxsize=4)
@@ -560,7 +561,8 @@ def fit(field, cfg, sequence=0, lanes=12):
     passes = []
     for pass_number in range(1, cfg.passes + 1):
         result = pass_sums(field, params, cfg, pass_number, lanes)
-        status, new_params = solver_solve(result.sums, result.inliers, params)
+        result.trace = []
+        status, new_params = solver_solve(result.sums, result.inliers, params, result.trace)
         result.status = status
         result.params_out = new_params
         passes.append(result)
@@ -775,7 +777,7 @@ def run_stream(beats, config=None, lanes=12, registers=None):
     set for every fit), a list of (address, data) register writes applied
     before the stream, or None for the reset values.  Events are
     (beat number, name) pairs with the names FIELD_SHORT, FIELD_LONG,
-    FIELD (a complete field) and FIT_DONE.
+    FIELD (a complete field), FIT_DONE and FIT_FAIL.
     """
     if registers is None:
         registers = RegisterFile()
@@ -803,6 +805,8 @@ def run_stream(beats, config=None, lanes=12, registers=None):
             registers.fit_finished(result)
             fits.append(result)
             events.append((number, "FIT_DONE"))
+            if result.status != STATUS_OK:
+                events.append((number, "FIT_FAIL"))
             sequence = (sequence + 1) & 0xFFFF
             words = []
         elif tlast:

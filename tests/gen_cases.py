@@ -248,6 +248,13 @@ def result_text(result, field_name, config_name, truth):
                         record.status))
         lines.append("  params_in  " + " ".join("%d" % v for v in record.params_in))
         lines.append("  params_out " + " ".join("%d" % v for v in record.params_out))
+        for kind in ("pivot", "factor", "x"):
+            values = [step[-1] for step in record.trace if step[0] == kind]
+            if values:
+                lines.append("  %-10s " % kind + " ".join("%d" % v for v in values))
+        rows = [step[2] for step in record.trace if step[0] == "pivot"]
+        if rows:
+            lines.append("  pivot_row  " + " ".join("%d" % v for v in rows))
         for slot, value in enumerate(record.sums):
             lines.append("  S%-3s %-4s %013x %d" % (slot, gm.SLOT_NAMES[slot],
                                                     gm.to_unsigned(value, 48), value))

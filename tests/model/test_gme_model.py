@@ -379,3 +379,19 @@ def test_committed_case_is_current():
     expected = read_beats(os.path.join(CASES, "f_four__c_default.res"))
     assert gm.run_fit(field, registers.committed) == expected
     assert field == gm.field_from_tdata(gen_cases.f_four()[0])
+
+
+@pytest.mark.parametrize("stream, single", [
+    ("s_short", "f_pan"), ("s_long", "f_pan2"), ("s_missing", "f_pan2")])
+def test_stream_case_fits_only_the_framed_field(stream, single):
+    frames = read_beats(os.path.join(CASES, stream + "__c_default.res"))
+    expected = read_beats(os.path.join(CASES, single + "__c_default.res"))
+    assert frames == expected
+
+
+def test_mixed_stream_numbers_its_fits():
+    frames = read_beats(os.path.join(CASES, "s_mixed__c_default.res"))
+    assert len(frames) == 4 * gm.FRAME_BEATS
+    headers = [frames[n * gm.FRAME_BEATS][0] for n in range(4)]
+    assert [header & 0xFFFF for header in headers] == [0, 1, 2, 3]
+    assert (headers[2] >> 20) & 3 == gm.STATUS_INLIERS

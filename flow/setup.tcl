@@ -1,0 +1,56 @@
+# ============================================================================
+# setup.tcl  Libraries, design and constraints of a layout stage
+# ============================================================================
+
+set_thread_count $::env(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+# A stage starts from the previous stage's database, the floorplan from the
+# synthesized netlist.
+proc load_design {{odb ""}} {
+    if {$odb eq ""} {
+        read_lef $::env(TECH_LEF)
+        foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+            read_lef $lef
+        }
+        read_verilog $::env(NETLIST)
+        link_design $::env(DESIGN_NAME)
+    } else {
+        read_db $odb
+    }
+
+    read_sdc $::env(SDC_FILE)
+    source $::env(SET_RC_TCL)
+    set_dont_use $::env(DONT_USE_CELLS)
+
+    # M8 and M9 carry only the supply mesh, and the kit leaves them without
+    # resistance, which stops any drop analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+    if {[ord::db_has_core_rows]} {
+        set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    }
+}
+
+proc save_stage {name} {
+    write_db $::env(RESULTS_DIR)/$name.odb
+    write_def $::env(RESULTS_DIR)/$name.def
+}
+
+proc um {value} {
+    ord::microns_to_dbu $value
+}
+
+proc dbu {value} {
+    ord::dbu_to_microns $value
+}

@@ -272,9 +272,12 @@ def write_text(path, text):
 def main():
     started = time.time()
     os.makedirs(CASES, exist_ok=True)
+    # other areas keep their own cases in this folder, so remove only ours
     for name in os.listdir(CASES):
-        if name.endswith((".vec", ".cfg", ".res", ".txt", ".lst")):
-            os.remove(os.path.join(CASES, name))
+        path = os.path.join(CASES, name)
+        ours = name == "index.txt" or name.startswith(("f_", "c_", "s_"))
+        if ours and os.path.isfile(path):
+            os.remove(path)
     index = []
     summary = []
 

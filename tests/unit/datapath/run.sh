@@ -10,6 +10,9 @@ out=${OUT:-$root/build/datapath/unit}
 seed=${SEED:-1}
 passes=${PASSES:-16}
 
+# The simulator command comes from the tool include (SIM), pinned to one thread
+sim=${SIM:?SIM must name the simulator command}
+
 mkdir -p "$out"
 python3 "$here/gen_vectors.py" --out "$out" --seed "$seed" --passes "$passes"
 
@@ -23,7 +26,7 @@ cd "$out"
 
 # Four-state simulation at both lane counts
 for lanes in 12 8; do
-  if poppy sim -F "$here/files.f" --top tb_datapath -G LANES=$lanes --threads 1 --seed "$seed" > "sim_$lanes.log" 2>&1 \
+  if $sim -F "$here/files.f" --top tb_datapath -G LANES=$lanes > "sim_$lanes.log" 2>&1 \
      && grep -q '^PASS' "sim_$lanes.log"; then
     echo "simulator LANES=$lanes: $(grep '^RESULT' "sim_$lanes.log")"
   else

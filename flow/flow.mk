@@ -68,7 +68,8 @@ export BUMP_PITCH             = 50.0
 # Scan and placement
 # ----------------------------------------------------------------------------
 export SCAN_CHAINS            = 16
-export SCAN_EXCLUDE           = *reset_sync* *reset_port*
+export SCAN_EXCLUDE           = *reset_sync*
+export RESET_PORTS            = rst_core_n rst_cfg_n
 export SCAN_EN_LEAF_CELL      = BUFx4_ASAP7_75t_L
 export SCAN_EN_LEAF_FANOUT    = 24
 export SCAN_EN_CELL           = BUFx8_ASAP7_75t_L

@@ -54,5 +54,7 @@ add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 save_stage 1_2_pdn

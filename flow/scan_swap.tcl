@@ -19,11 +19,55 @@ if {$enable_net eq "NULL"} {
 }
 
 # ----------------------------------------------------------------------------
+# Reset synchronisers
+# ----------------------------------------------------------------------------
+# A synchroniser's first flop samples a reset pin, through inverters or
+# buffers at most, and its second flop samples the first. Both keep their
+# plain flops and stay off the chains, whatever their names.
+proc data_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return $inst
+        }
+        if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set first_stage {}
+foreach inst [$block getInsts] {
+    set data [$inst findITerm D]
+    if {[[$inst getMaster] isSequential] && $data ne "NULL" && [data_source $data] in $::env(RESET_PORTS)} {
+        lappend first_stage $inst
+    }
+}
+set synchronisers $first_stage
+foreach inst [$block getInsts] {
+    set data [$inst findITerm D]
+    if {[[$inst getMaster] isSequential] && $data ne "NULL" && [data_source $data] in $first_stage} {
+        lappend synchronisers $inst
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Swap
 # ----------------------------------------------------------------------------
 # The kit's scan flops have QN only, like the plain DFFHQN and DFFLQN flops
-# that synthesis maps to, so the functional pins carry over one to one. The
-# reset synchronisers keep their plain flops and stay off the chains.
+# that synthesis maps to, so the functional pins carry over one to one.
 set swapped 0
 set kept {}
 set no_twin {}
@@ -38,7 +82,7 @@ foreach inst [$block getInsts] {
         }
         continue
     }
-    set excluded 0
+    set excluded [expr {$inst in $synchronisers}]
     foreach pattern $::env(SCAN_EXCLUDE) {
         if {[string match $pattern $plain]} {
             set excluded 1

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set_thread_count $::env(NUM_CORES)
+set stage_start [clock milliseconds]
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -45,6 +46,7 @@ proc load_design {{odb ""}} {
 proc save_stage {name} {
     write_db $::env(RESULTS_DIR)/$name.odb
     write_def $::env(RESULTS_DIR)/$name.def
+    puts [format "stage %s: %.1f s" $name [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
 }
 
 proc um {value} {

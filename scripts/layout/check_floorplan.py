@@ -330,12 +330,12 @@ def clock_root(net_name, layout, masters, drivers, seen=None):
     return None
 
 
-def loads_through_buffers(net_name, layout):
+def loads_through_buffers(net_name, layout, through=("BUF", "HB")):
     ends = []
     for instance, pin in layout["nets"].get(net_name, {}).get("connections", []):
         component = layout["components"].get(instance)
-        if component is not None and component["master"].startswith(("BUF", "HB")) and pin == "A":
-            ends += loads_through_buffers(component["pins"].get("Y"), layout)
+        if component is not None and component["master"].startswith(through) and pin == "A":
+            ends += loads_through_buffers(component["pins"].get("Y"), layout, through)
         elif component is None or pin != "Y":
             ends.append((instance, pin))
     return ends
@@ -407,6 +407,21 @@ def check_chains(report, layout, masters, settings, chain_file):
             if any(fnmatch.fnmatchcase(flop, pattern) for pattern in excluded):
                 problems.append(f"synchroniser flop {flop} stands on chain {index}")
 
+    # Synchroniser flops sample a reset pin, or its first flop, as data
+    synchronisers = set()
+    for port in settings.get("RESET_PORTS", "").split():
+        net_name = next((n for n, net in layout["nets"].items() if ("PIN", port) in net["connections"]), None)
+        first = {i for i, p in loads_through_buffers(net_name, layout, ("BUF", "HB", "INV")) if p == "D"}
+        synchronisers |= first
+        for flop in first:
+            output = layout["components"][flop].get("pins", {}).get("QN")
+            synchronisers |= {i for i, p in loads_through_buffers(output, layout, ("BUF", "HB", "INV")) if p == "D"}
+    for flop in sorted(synchronisers):
+        if flop in scan_flops or flop in on_chain:
+            problems.append(f"synchroniser flop {flop} is scanned")
+    if not synchronisers:
+        problems.append("no reset synchroniser found")
+
     core_lengths = [len(chain) for chain in chains[1:]]
     if core_lengths and max(core_lengths) - min(core_lengths) > 1:
         problems.append(f"clk_core chains from {min(core_lengths)} to {max(core_lengths)} flops")
@@ -423,7 +438,8 @@ def check_chains(report, layout, masters, settings, chain_file):
             problems.append(f"{chain_file} differs from the chains traced in the layout")
 
     lengths = ", ".join(str(len(chain)) for chain in chains)
-    report.result("scan chains", problems, f"{len(chains)} chains, clk_cfg on chain 0, lengths {lengths}")
+    report.result("scan chains", problems, f"{len(chains)} chains, clk_cfg on chain 0, lengths {lengths}, "
+                                           f"{len(synchronisers)} synchroniser flops unscanned")
 
 
 # ----------------------------------------------------------------------------

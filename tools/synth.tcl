@@ -19,8 +19,9 @@ set_thread_count $threads
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
-# LVT comes first and alone carries the flops and the clock gates. SLVT and
-# RVT add logic only. The RAMs' views are in ns and pF, so they come last.
+# LVT comes first and alone gives the flops. SLVT and RVT add logic, and their
+# sequential views serve the clock gates that the RTL instantiates. The RAMs'
+# views are in ns and pF, so they come last.
 set nldm $platform/lib/NLDM
 read_liberty $nldm/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 foreach vt {LVT SLVT RVT} {
@@ -28,6 +29,8 @@ foreach vt {LVT SLVT RVT} {
     read_liberty [glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
   }
 }
+read_liberty $nldm/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+read_liberty $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_liberty $nldm/fakeram7_2048x39.lib
 read_liberty $nldm/fakeram7_256x256.lib
 
@@ -43,6 +46,7 @@ flow_source $platform/setRC.tcl
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+  DFF*_ASAP7_75t_SL DFF*_ASAP7_75t_R D?Lx*_ASAP7*
   SDF*_ASAP7* ICG*_ASAP7*
 }
 

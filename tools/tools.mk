@@ -20,6 +20,7 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --
 SLOW_LIBS := $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
              $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA, \
                $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
+             $(foreach vt,SLVT RVT,$(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
              $(ASAP7_NLDM)/fakeram7_2048x39.lib $(ASAP7_NLDM)/fakeram7_256x256.lib
 
 # ------------------------------------------------------------------------------

@@ -21,7 +21,7 @@ SYN_SDC     := constraints/flow.sdc
 
 # Layout stages up to placement
 PNR_DIR ?= $(BUILD)/pnr
--include flow/flow.mk
+include flow/flow.mk
 
 # The flow's placed design, which CI checks
 PLACED_DEF   := $(PNR_DIR)/2_place.def
@@ -29,11 +29,17 @@ EQUIV_SOURCE := $(PLACED_DEF)
 
 include tools/tools.mk
 
-.PHONY: synth equiv early vt ci signoff versions
+.PHONY: synth check_placed equiv early vt ci signoff versions
 
 synth: $(SYN_NETLIST)
 
 $(PLACED_DEF): $(PNR_DIR)/2_place.odb
+
+# Constraints that match nothing, unconstrained endpoints, misplaced RAMs and
+# unconnected supply pins on the placed design
+check_placed: $(PNR_DIR)/2_place.odb scripts/ci/placed_checks.tcl
+	PLACED_ODB=$< $(PNR) -exit scripts/ci/placed_checks.tcl > $(PNR_DIR)/placed_checks.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|placed|Error|     )" $(PNR_DIR)/placed_checks.log; exit $$status
 
 equiv: $(EQUIV_DIR)/pass
 

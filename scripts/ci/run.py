@@ -17,6 +17,7 @@ STEPS = [
     ("function", ["signoff", "run", SIGNOFF_CONFIG, "--only", "lock,design,bench"], [], 600),
     ("synthesis", ["make", "synth"], [], 600),
     ("placement", ["make", "place"], ["synthesis"], 900),
+    ("placed", ["make", "check_placed"], ["placement"], 300),
     ("layout", ["make", "check_layout"], ["placement"], 300),
     ("vt-share", ["make", "vt"], ["placement"], 60),
     ("equivalence", ["make", "equiv"], ["placement"], 900),

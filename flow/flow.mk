@@ -63,6 +63,8 @@ export MAX_ROUTING_LAYER      = M7
 # Power grid
 # ----------------------------------------------------------------------------
 export BUMP_PITCH             = 50.0
+export IR_SUPPLY_VOLTS        = 0.63
+export IR_ACTIVITY            = 0.2
 
 # ----------------------------------------------------------------------------
 # Scan and placement
@@ -103,7 +105,7 @@ $(PNR_DIR)/2_2_stitch.odb: $(PNR_DIR)/2_1_global.odb $(FLOW_DIR)/scan_stitch.tcl
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_2_stitch.odb $(FLOW_DIR)/detail_place.tcl
 	$(call PNR_STAGE,detail_place,2_3_detail)
 
-.PHONY: floorplan scan global_place place check_layout check_layout_broken layout_image
+.PHONY: floorplan scan global_place place check_layout check_layout_broken layout_image ir_estimate
 floorplan: $(PNR_DIR)/1_2_pdn.odb
 scan: $(PNR_DIR)/1_3_scan.odb
 global_place: $(PNR_DIR)/2_2_stitch.odb
@@ -130,3 +132,9 @@ layout_image: $(PNR_DIR)/2_place.odb
 	  IMAGE_SUPPLY=0 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(NUM_CORES) -exit scripts/layout/layout_image.tcl \
 	  > $(PNR_DIR)/logs/layout_image.log 2>&1
+
+# Static drop at the slow corner with a flat activity, fed at the bumps
+ir_estimate: $(PNR_DIR)/2_place.odb
+	IR_DB=$(PNR_DIR)/2_place.odb $(PNR) -exit scripts/layout/ir_estimate.tcl \
+	  > $(PNR_DIR)/logs/ir_estimate.log 2>&1 || { tail -20 $(PNR_DIR)/logs/ir_estimate.log; exit 1; }
+	grep -E "ir_estimate|Worstcase IR|Average IR|Percentage" $(PNR_DIR)/logs/ir_estimate.log

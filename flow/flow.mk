@@ -114,12 +114,13 @@ place: $(PNR_DIR)/2_place.odb
 # ----------------------------------------------------------------------------
 # Layout checks and picture
 # ----------------------------------------------------------------------------
-check_layout: $(PNR_DIR)/2_place.odb
+check_layout: $(PNR_DIR)/2_place.odb check_layout_broken
 	python3 scripts/layout/check_floorplan.py $(PNR_DIR)/2_place.def \
 	  --flow $(FLOW_DIR)/flow.mk --chains $(PNR_DIR)/scan_chains.txt
 
 # The checker must reject a layout that breaks the rules, and name each rule
 check_layout_broken:
+	@mkdir -p $(PNR_DIR)
 	@python3 scripts/layout/check_floorplan.py tests/cases/layout/broken_floorplan.def \
 	  --flow $(FLOW_DIR)/flow.mk > $(PNR_DIR)/check_broken.txt; test $$? -eq 1
 	@for rule in utilization macros keep-outs pins "scan chains"; do \

@@ -106,6 +106,9 @@ set weight_x [snap_down [expr {$core_x1 - $weight_width}] $site_width $core_x0]
 set weight_y [snap_down [expr {$core_y1 - $weight_height}] 0.048 0]
 set row_width [expr {4 * (2 * $field_width + $::env(FIELD_CHANNEL))}]
 set x [snap_down [expr {$weight_x - $::env(WEIGHT_GAP) - $row_width}] $site_width $core_x0]
+if {$x < $core_x0 + $::env(WEIGHT_GAP)} {
+    error "floorplan: the field RAM row does not fit west of the weight RAM"
+}
 
 set placed {}
 for {set bank 0} {$bank < 4} {incr bank} {

@@ -105,11 +105,20 @@ $(PNR_DIR)/2_2_stitch.odb: $(PNR_DIR)/2_1_global.odb $(FLOW_DIR)/scan_stitch.tcl
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_2_stitch.odb $(FLOW_DIR)/detail_place.tcl
 	$(call PNR_STAGE,detail_place,2_3_detail)
 
+# Placed timing in the functional mode, scan controls held
+REPORT_SDC ?= constraints/func.sdc
+
+$(PNR_DIR)/reports/2_place_timing.rpt: export SDC_FILE = $(REPORT_SDC)
+$(PNR_DIR)/reports/2_place_timing.rpt: export REPORT_STAGE = 2_place
+$(PNR_DIR)/reports/2_place_timing.rpt: $(PNR_DIR)/2_place.odb $(REPORT_SDC) $(FLOW_DIR)/report_timing.tcl
+	$(call PNR_STAGE,report_timing,2_place_timing)
+	grep -E "^(wns|tns)" $@
+
 .PHONY: floorplan scan global_place place check_layout check_layout_broken layout_image ir_estimate
 floorplan: $(PNR_DIR)/1_2_pdn.odb
 scan: $(PNR_DIR)/1_3_scan.odb
 global_place: $(PNR_DIR)/2_2_stitch.odb
-place: $(PNR_DIR)/2_place.odb
+place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/reports/2_place_timing.rpt
 
 # ----------------------------------------------------------------------------
 # Layout checks and picture

@@ -70,7 +70,7 @@ export IR_ACTIVITY            = 0.2
 # Scan and placement
 # ----------------------------------------------------------------------------
 export SCAN_CHAINS            = 16
-export SCAN_EXCLUDE           = *reset_sync*
+export SCAN_EXCLUDE           = u_rst_*
 export RESET_PORTS            = rst_core_n rst_cfg_n
 export SCAN_EN_LEAF_CELL      = BUFx4_ASAP7_75t_L
 export SCAN_EN_LEAF_FANOUT    = 24

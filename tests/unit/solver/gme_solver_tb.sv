@@ -65,6 +65,7 @@ module gme_solver_tb;
     logic [32:0] expected_recip;
     logic [1:0]  expected_status;
     int          expected_cycles;
+    int          reset_after;
     bit          good;
 
     base = 1 + number * WORDS;
@@ -78,6 +79,7 @@ module gme_solver_tb;
     expected_status = cases[base + 35][1:0];
     expected_cycles = int'(cases[base + 36]);
     gap             = int'(cases[base + 37]);
+    reset_after     = int'(cases[base + 38]);
 
     repeat (gap) @(posedge clk);
     #1;
@@ -92,10 +94,19 @@ module gme_solver_tb;
     thr          = 16'hxxxx;
     inlier_count = 13'hxxxx;
     cycles = 1;
-    while (!op_done && cycles < TIMEOUT) begin
+    while (!op_done && cycles < TIMEOUT && cycles != reset_after) begin
       @(posedge clk);
       #1;
       cycles++;
+    end
+
+    // Reset of the minimum length in the middle of the operation
+    if (reset_after != 0) begin
+      rst = 1'b1;
+      repeat (8) @(posedge clk);
+      #1;
+      rst = 1'b0;
+      cycles = 0;
     end
 
     good = 1'b1;

@@ -7,8 +7,10 @@
     python3 tests/unit/solver/solver_cases.py OUTPUT [--seed N] [--realistic N] [--random N]
 
 Each case is 40 hex words of 64 bits: op code, THR, inlier count, the 23
-sums, the expected model (a..h), reciprocal, status and cycle count, and the
-idle cycles ahead of the start.  The first word is the case count.
+sums, the expected model (a..h), reciprocal, status and cycle count, the
+idle cycles ahead of the start and, where it is not zero, the cycle after
+the start in which a reset interrupts the operation.  The first word is the
+case count.
 """
 
 import argparse
@@ -188,6 +190,18 @@ def random_word_sums(rng, width):
     return sums, rng.randint(4, 8160)
 
 
+def pivot_stop_sums(rng, step):
+    """Small random sums whose elimination stops at the given step."""
+    for _ in range(20000):
+        width = rng.randint(10, 30)
+        sums = [gm.to_signed(rng.getrandbits(width), width) for _ in range(gm.SLOTS)]
+        trace = []
+        status, _ = gm.solver_solve(sums, gm.MIN_INLIERS, gm.IDENTITY, trace)
+        if status == gm.STATUS_PIVOT and trace[-1][1] == step:
+            return sums, rng.randint(gm.MIN_INLIERS, 8160)
+    raise RuntimeError("no sums found that stop at step %d" % step)
+
+
 def dominant_diagonal_sums(rng):
     """Large diagonal sums with small coupling: parameters saturate."""
     sums = [rng.randint(-(1 << 20), 1 << 20) for _ in range(gm.SLOTS)]
@@ -206,6 +220,12 @@ class Expectation:
         self.params = (0,) * 8
         self.recip = 0
         self.status = 0
+
+    def reset(self):
+        self.params = (0,) * 8
+        self.recip = 0
+        self.status = 0
+        return 0
 
     def apply(self, op, thr, inliers, sums):
         if op == OP_RECIP:
@@ -231,13 +251,16 @@ class Expectation:
         return CYCLES_SOLVE
 
 
-def record(expect, rng, op, thr=0, inliers=0, sums=None):
+def record(expect, rng, op, thr=0, inliers=0, sums=None, reset_after=0):
     sums = sums or [0] * gm.SLOTS
-    cycles = expect.apply(op, thr, inliers, sums)
+    if reset_after:
+        cycles = expect.reset()
+    else:
+        cycles = expect.apply(op, thr, inliers, sums)
     words = [op, thr, inliers]
     words += [value & MASK48 for value in sums]
     words += [value & 0xFFFFFF for value in expect.params]
-    words += [expect.recip, expect.status, cycles, rng.choice((0, 0, 1, 2, 3))]
+    words += [expect.recip, expect.status, cycles, rng.choice((0, 0, 1, 2, 3)), reset_after]
     words += [0] * (WORDS - len(words))
     return words
 
@@ -287,6 +310,12 @@ def build(seed, realistic, randoms):
     duplicated[gm.SLOT["y2"]] = duplicated[gm.SLOT["xy"]] = duplicated[gm.SLOT["x2"]]
     add(OP_SOLVE, inliers=1000, sums=duplicated)
 
+    # a pivot below the floor at every step
+    for step in range(8):
+        for _ in range(2):
+            sums, count = pivot_stop_sums(rng, step)
+            add(OP_SOLVE, inliers=count, sums=sums)
+
     # realistic fits
     for index in range(realistic):
         if rng.random() < 0.3:
@@ -300,6 +329,17 @@ def build(seed, realistic, randoms):
                                      outliers=rng.uniform(0.0, 0.4),
                                      noise=rng.uniform(0.0, 8.0),
                                      scale=rng.choice((0.1, 1.0, 3.0)))
+        add(OP_SOLVE, inliers=count, sums=sums)
+
+    # reset in each phase of an operation, then normal operation again
+    for op, reset_after in ((OP_RECIP, 1), (OP_RECIP, 12), (OP_SOLVE, 1), (OP_SOLVE, 20),
+                            (OP_SOLVE, 55), (OP_SOLVE, 400), (OP_SOLVE, 1000), (OP_SOLVE, 1333)):
+        add(OP_RECIP, thr=rng.randint(1, 65535))
+        sums, count = field_sums(rng, keep=0.3)
+        add(OP_SOLVE, inliers=count, sums=sums)
+        sums, count = field_sums(rng, keep=0.3)
+        add(op, thr=rng.randint(1, 65535), inliers=count, sums=sums, reset_after=reset_after)
+        add(OP_RECIP, thr=rng.randint(1, 65535))
         add(OP_SOLVE, inliers=count, sums=sums)
 
     # saturating and random words

@@ -42,10 +42,10 @@ module gme_monomial (
   logic signed [7:0]  coord_y_p13;
   logic signed [15:0] target_x_p13;
   logic signed [14:0] target_y_p13;
-  logic signed [14:0] coord_xx_p13;
+  logic [13:0]        coord_xx_p13;
   logic signed [14:0] coord_xy_p13;
-  logic signed [13:0] coord_yy_p13;
-  logic signed [30:0] target_qq_p13;
+  logic [12:0]        coord_yy_p13;
+  logic [29:0]        target_qq_p13;
 
   // x_i^2 <= 14161, |x_i y_i| <= 7973, y_i^2 <= 4489 and
   // Q = u_i^2 + v_i^2 <= 24000^2 + 12480^2 < 2^30
@@ -54,10 +54,10 @@ module gme_monomial (
     coord_y_p13   <= coord_y;
     target_x_p13  <= target_x;
     target_y_p13  <= target_y;
-    coord_xx_p13  <= 15'(coord_x) * 15'(coord_x);
+    coord_xx_p13  <= 14'(15'(coord_x) * 15'(coord_x));
     coord_xy_p13  <= 15'(coord_x) * 15'(coord_y);
-    coord_yy_p13  <= 14'(coord_y) * 14'(coord_y);
-    target_qq_p13 <= 31'(target_x) * 31'(target_x) + 31'(target_y) * 31'(target_y);
+    coord_yy_p13  <= 13'(14'(coord_y) * 14'(coord_y));
+    target_qq_p13 <= 30'(31'(target_x) * 31'(target_x) + 31'(target_y) * 31'(target_y));
   end
 
   // ==========================================================================
@@ -78,31 +78,31 @@ module gme_monomial (
   logic signed [33:0] mono_y2v;
   logic signed [40:0] mono_xq;
   logic signed [40:0] mono_yq;
-  logic signed [46:0] mono_x2q;
+  logic [43:0]        mono_x2q;
   logic signed [46:0] mono_xyq;
-  logic signed [46:0] mono_y2q;
+  logic [41:0]        mono_y2q;
 
   assign mono_xu  = 24'(coord_x_p13) * 24'(target_x_p13);
   assign mono_yu  = 23'(coord_y_p13) * 23'(target_x_p13);
   assign mono_xv  = 23'(coord_x_p13) * 23'(target_y_p13);
   assign mono_yv  = 22'(coord_y_p13) * 22'(target_y_p13);
-  assign mono_x2u = 34'(coord_xx_p13) * 34'(target_x_p13) + 34'sd4;
+  assign mono_x2u = 34'(signed'({1'b0, coord_xx_p13})) * 34'(target_x_p13) + 34'sd4;
   assign mono_xyu = 34'(coord_xy_p13) * 34'(target_x_p13) + 34'sd4;
-  assign mono_y2u = 34'(coord_yy_p13) * 34'(target_x_p13) + 34'sd4;
-  assign mono_x2v = 34'(coord_xx_p13) * 34'(target_y_p13) + 34'sd4;
+  assign mono_y2u = 34'(signed'({1'b0, coord_yy_p13})) * 34'(target_x_p13) + 34'sd4;
+  assign mono_x2v = 34'(signed'({1'b0, coord_xx_p13})) * 34'(target_y_p13) + 34'sd4;
   assign mono_xyv = 34'(coord_xy_p13) * 34'(target_y_p13) + 34'sd4;
-  assign mono_y2v = 34'(coord_yy_p13) * 34'(target_y_p13) + 34'sd4;
-  assign mono_xq  = 41'(coord_x_p13) * 41'(target_qq_p13) + 41'sd256;
-  assign mono_yq  = 41'(coord_y_p13) * 41'(target_qq_p13) + 41'sd256;
-  assign mono_x2q = 47'(coord_xx_p13) * 47'(target_qq_p13) + 47'sd32768;
-  assign mono_xyq = 47'(coord_xy_p13) * 47'(target_qq_p13) + 47'sd32768;
-  assign mono_y2q = 47'(coord_yy_p13) * 47'(target_qq_p13) + 47'sd32768;
+  assign mono_y2v = 34'(signed'({1'b0, coord_yy_p13})) * 34'(target_y_p13) + 34'sd4;
+  assign mono_xq  = 41'(coord_x_p13) * 41'(signed'({1'b0, target_qq_p13})) + 41'sd256;
+  assign mono_yq  = 41'(coord_y_p13) * 41'(signed'({1'b0, target_qq_p13})) + 41'sd256;
+  assign mono_x2q = 44'(coord_xx_p13) * 44'(target_qq_p13) + 44'd32768;
+  assign mono_xyq = 47'(coord_xy_p13) * 47'(signed'({1'b0, target_qq_p13})) + 47'sd32768;
+  assign mono_y2q = 42'(coord_yy_p13) * 42'(target_qq_p13) + 42'd32768;
 
   logic signed [7:0]  coord_x_p14;
   logic signed [7:0]  coord_y_p14;
-  logic signed [14:0] coord_xx_p14;
+  logic [13:0]        coord_xx_p14;
   logic signed [14:0] coord_xy_p14;
-  logic signed [13:0] coord_yy_p14;
+  logic [12:0]        coord_yy_p14;
   logic signed [15:0] target_x_p14;
   logic signed [14:0] target_y_p14;
   logic signed [23:0] mono_xu_p14;
@@ -117,9 +117,9 @@ module gme_monomial (
   logic signed [23:0] mono_y2v_p14;
   logic signed [28:0] mono_xq_p14;
   logic signed [27:0] mono_yq_p14;
-  logic signed [28:0] mono_x2q_p14;
+  logic [27:0]        mono_x2q_p14;
   logic signed [27:0] mono_xyq_p14;
-  logic signed [26:0] mono_y2q_p14;
+  logic [25:0]        mono_y2q_p14;
 
   always_ff @(posedge clk) begin
     coord_x_p14  <= coord_x_p13;
@@ -141,9 +141,9 @@ module gme_monomial (
     mono_y2v_p14 <= mono_y2v[26:3];
     mono_xq_p14  <= mono_xq[37:9];
     mono_yq_p14  <= mono_yq[36:9];
-    mono_x2q_p14 <= mono_x2q[44:16];
+    mono_x2q_p14 <= mono_x2q[43:16];
     mono_xyq_p14 <= mono_xyq[43:16];
-    mono_y2q_p14 <= mono_y2q[42:16];
+    mono_y2q_p14 <= mono_y2q[41:16];
   end
 
   // ==========================================================================
@@ -153,9 +153,9 @@ module gme_monomial (
   assign monomial_p14[0]  = MONO_ONE;
   assign monomial_p14[1]  = 30'(coord_x_p14) <<< 17;
   assign monomial_p14[2]  = 30'(coord_y_p14) <<< 17;
-  assign monomial_p14[3]  = 30'(coord_xx_p14) <<< 10;
+  assign monomial_p14[3]  = 30'(coord_xx_p14) << 10;
   assign monomial_p14[4]  = 30'(coord_xy_p14) <<< 10;
-  assign monomial_p14[5]  = 30'(coord_yy_p14) <<< 10;
+  assign monomial_p14[5]  = 30'(coord_yy_p14) << 10;
   assign monomial_p14[6]  = 30'(target_x_p14) <<< 11;
   assign monomial_p14[7]  = 30'(mono_xu_p14) <<< 4;
   assign monomial_p14[8]  = 30'(mono_yu_p14) <<< 4;

@@ -33,15 +33,18 @@ module gme_lane #(
   // Cycles from the field RAM's address cycle to the phase-0 accumulate
   localparam int LAT_ACC = STAGE_ACC + 1;
 
+  localparam int LOW_BITS = 16;
+
   localparam logic [31:0] PRODUCT_HALF = 32'd512;
 
   // ==========================================================================
   // Low product and high monomial bits (p15)
   // ==========================================================================
 
-  // t = rnd(w m, 10) is split at bit 16 of m: the low 16 bits are multiplied
-  // and rounded here, the high 14 bits are multiplied in the accumulate
-  // stage, where w m_high 2^6 adds exactly to the rounded low part.
+  // t = rnd(w m, 10) is split at bit LOW_BITS of m: the low bits are
+  // multiplied and rounded here, the high bits are multiplied in the
+  // accumulate stage, where w m_high 2^(LOW_BITS-10) adds exactly to the
+  // rounded low part. The split keeps both stages near a full period.
   logic [29:0] monomial;
   logic [31:0] product_low;
 
@@ -54,14 +57,14 @@ module gme_lane #(
     end
   end
 
-  assign product_low = 32'(weight_p14) * 32'(monomial[15:0]) + PRODUCT_HALF;
+  assign product_low = 32'(weight_p14) * 32'(monomial[LOW_BITS-1:0]) + PRODUCT_HALF;
 
-  logic [21:0]        product_low_p15;
-  logic signed [13:0] monomial_high_p15;
+  logic [LOW_BITS+5:0]         product_low_p15;
+  logic signed [29-LOW_BITS:0] monomial_high_p15;
 
   always_ff @(posedge clk) begin
-    product_low_p15   <= product_low[31:10];
-    monomial_high_p15 <= monomial[29:16];
+    product_low_p15   <= product_low[LOW_BITS+15:10];
+    monomial_high_p15 <= monomial[29:LOW_BITS];
   end
 
   // ==========================================================================
@@ -81,7 +84,7 @@ module gme_lane #(
     end
   end
 
-  assign acc_sum = acc_selected + ((48'(signed'({1'b0, weight_p15})) * 48'(monomial_high_p15)) <<< 6) + 48'(product_low_p15);
+  assign acc_sum = acc_selected + ((48'(signed'({1'b0, weight_p15})) * 48'(monomial_high_p15)) <<< (LOW_BITS - 10)) + 48'(product_low_p15);
 
   for (genvar j = 0; j < K; j++) begin : g_slot
     if (LANE * K + j < SLOTS) begin : g_used

@@ -86,7 +86,10 @@ PNR_STAGE = mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports && \
             $(PNR) -exit $(FLOW_DIR)/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
             || { tail -20 $(PNR_DIR)/logs/$(2).log; exit 1; }
 
-$(PNR_DIR)/1_1_floorplan.odb: $(NETLIST) $(SDC_FILE) $(FLOW_DIR)/setup.tcl \
+# Settings and constraints count for every stage, so a change to either
+# restarts the flow at the floorplan.
+$(PNR_DIR)/1_1_floorplan.odb: $(NETLIST) $(SDC_FILE) $(wildcard constraints/*.sdc) \
+                              $(FLOW_DIR)/flow.mk $(FLOW_DIR)/setup.tcl \
                               $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/channel_taps.tcl
 	$(call PNR_STAGE,floorplan,1_1_floorplan)
 

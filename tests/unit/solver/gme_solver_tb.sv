@@ -94,6 +94,14 @@ module gme_solver_tb;
     thr          = 16'hxxxx;
     inlier_count = 13'hxxxx;
     cycles = 1;
+
+    // Every operation takes two cycles or more, so op_done is low here even
+    // when the start shared the cycle of the previous op_done pulse.
+    good = 1'b1;
+    if (op_done !== 1'b0) begin
+      $display("case %0d: op_done high in the first cycle", number);
+      good = 1'b0;
+    end
     while (!op_done && cycles < TIMEOUT && cycles != reset_after) begin
       @(posedge clk);
       #1;
@@ -109,7 +117,6 @@ module gme_solver_tb;
       cycles = 0;
     end
 
-    good = 1'b1;
     if (cycles != expected_cycles) begin
       $display("case %0d: op %0d took %0d cycles, expected %0d", number, cases[base][1:0], cycles, expected_cycles);
       good = 1'b0;
@@ -126,14 +133,6 @@ module gme_solver_tb;
     end
     if (recip_t2 !== expected_recip) begin
       $display("case %0d: recip_t2 %09x, expected %09x", number, recip_t2, expected_recip);
-      good = 1'b0;
-    end
-
-    // op_done is a single-cycle pulse
-    @(posedge clk);
-    #1;
-    if (op_done !== 1'b0) begin
-      $display("case %0d: op_done longer than one cycle", number);
       good = 1'b0;
     end
 

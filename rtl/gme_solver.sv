@@ -45,7 +45,7 @@ module gme_solver (
   localparam logic [1:0] DIVIDE_BACK       = 2'd1;
   localparam logic [1:0] DIVIDE_RECIPROCAL = 2'd2;
 
-  // Cycles spent in a state before the next one starts
+  // State lengths, less one cycle
   localparam logic [4:0] RECIP_WAIT  = 5'd18;
   localparam logic [4:0] ROW_WAIT    = 5'd17;
   localparam logic [4:0] DRAIN_WAIT  = 5'd3;
@@ -66,7 +66,7 @@ module gme_solver (
     6'd42, 6'd43, 6'd40, 6'd48, 6'd49, 6'd46, 6'd21, 6'd22, 6'd51
   };
 
-  // Read tags: what the word read two cycles later is for
+  // Read tags: the use of the word once it reaches read_data_q
   localparam logic [3:0] TAG_NONE        = 4'd0;
   localparam logic [3:0] TAG_PIVOT_FIRST = 4'd1;
   localparam logic [3:0] TAG_PIVOT       = 4'd2;

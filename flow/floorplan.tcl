@@ -41,20 +41,31 @@ if {[llength $field_rams] != 8 || [llength $weight_rams] != 1} {
     error "floorplan: expected 8 field RAMs and 1 weight RAM, found [llength $field_rams] and [llength $weight_rams]"
 }
 
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT_WIDTH))}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
-
-# The field RAMs stand flush with the north core edge, and their pins must
-# fall on M4 tracks, so the row count is chosen for the least gap between the
-# RAMs' top and the core's top.
 set field_master [[lindex $field_rams 0] getMaster]
 set weight_master [[lindex $weight_rams 0] getMaster]
 set field_width [dbu [$field_master getWidth]]
 set field_height [dbu [$field_master getHeight]]
 set weight_width [dbu [$weight_master getWidth]]
 set weight_height [dbu [$weight_master getHeight]]
+set row_width [expr {4 * (2 * $field_width + $::env(FIELD_CHANNEL))}]
+
+set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT_WIDTH))}]
+
+# A netlist far below the planned size still gets a core that holds the RAM
+# row, with room on both sides, at a lower utilization.
+set least_width [expr {$row_width + $weight_width + 2 * $::env(WEIGHT_GAP)}]
+if {$core_width < $least_width} {
+    puts "floorplan: core widened from [format %.1f $core_width] to [format %.1f $least_width] um for the RAM row"
+    set core_width $least_width
+    set core_area [expr {$core_width * $core_width / $::env(CORE_ASPECT_WIDTH)}]
+}
+set sites [expr {int(ceil($core_width / $site_width))}]
+set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
+
+# The field RAMs stand flush with the north core edge, and their pins must
+# fall on M4 tracks, so the row count is chosen for the least gap between the
+# RAMs' top and the core's top.
 set m4_pitch [um 0.048]
 set best_gap $m4_pitch
 foreach candidate [list $rows [expr {$rows + 1}] [expr {$rows + 2}] [expr {$rows + 3}] \
@@ -104,9 +115,8 @@ set field_rams [lsort -command {apply {{a b} {
 set ram_y [snap_down [expr {$core_y1 - $field_height}] 0.048 [dbu [[$block getDieArea] yMin]]]
 set weight_x [snap_down [expr {$core_x1 - $weight_width}] $site_width $core_x0]
 set weight_y [snap_down [expr {$core_y1 - $weight_height}] 0.048 0]
-set row_width [expr {4 * (2 * $field_width + $::env(FIELD_CHANNEL))}]
 set x [snap_down [expr {$weight_x - $::env(WEIGHT_GAP) - $row_width}] $site_width $core_x0]
-if {$x < $core_x0 + $::env(WEIGHT_GAP)} {
+if {$x < $core_x0 + $::env(WEIGHT_GAP) - $site_width} {
     error "floorplan: the field RAM row does not fit west of the weight RAM"
 }
 

@@ -17,7 +17,7 @@ export NETLIST          ?= build/syn/douz_gme.v
 export SDC_FILE         ?= constraints/flow.sdc
 export FLOW_DIR
 export RESULTS_DIR      = $(PNR_DIR)
-export NUM_CORES        ?= 4
+export NUM_CORES        ?= $(or $(THREADS),4)
 
 export TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF           = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -68,8 +68,8 @@ set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
 # RAMs' top and the core's top.
 set m4_pitch [um 0.048]
 set best_gap $m4_pitch
-foreach candidate [list $rows [expr {$rows + 1}] [expr {$rows + 2}] [expr {$rows + 3}] \
-                        [expr {$rows + 4}] [expr {$rows + 5}] [expr {$rows + 6}] [expr {$rows + 7}]] {
+set best_rows $rows
+for {set candidate $rows} {$candidate < $rows + 8} {incr candidate} {
     set top [um [expr {$::env(CORE_MARGIN) + $candidate * $row_height}]]
     set gap [expr {($top - [$field_master getHeight]) % $m4_pitch}]
     if {$gap < $best_gap} {
@@ -112,9 +112,11 @@ set field_rams [lsort -command {apply {{a b} {
     string compare [index_key $a] [index_key $b]
 }}} $field_rams]
 
-set ram_y [snap_down [expr {$core_y1 - $field_height}] 0.048 [dbu [[$block getDieArea] yMin]]]
+# M4 tracks start at the die's corner
+set die_y0 [dbu [[$block getDieArea] yMin]]
+set ram_y [snap_down [expr {$core_y1 - $field_height}] 0.048 $die_y0]
 set weight_x [snap_down [expr {$core_x1 - $weight_width}] $site_width $core_x0]
-set weight_y [snap_down [expr {$core_y1 - $weight_height}] 0.048 0]
+set weight_y [snap_down [expr {$core_y1 - $weight_height}] 0.048 $die_y0]
 set x [snap_down [expr {$weight_x - $::env(WEIGHT_GAP) - $row_width}] $site_width $core_x0]
 if {$x < $core_x0 + $::env(WEIGHT_GAP) - $site_width} {
     error "floorplan: the field RAM row does not fit west of the weight RAM"

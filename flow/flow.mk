@@ -13,7 +13,7 @@ PNR_DIR         ?= build/pnr
 export DESIGN_NAME      = douz_gme
 export FLOW_HOME        ?= /opt/orfs/flow
 export PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
-export NETLIST          ?= build/syn/douz_gme.v
+export NETLIST          ?= $(or $(SYN_NETLIST),build/syn/douz_gme.v)
 export SDC_FILE         ?= constraints/flow.sdc
 export FLOW_DIR
 export RESULTS_DIR      = $(PNR_DIR)

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl  Outline, macro row, taps, blockages and pins
+# floorplan.tcl  Outline, macro row, taps and pins
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -156,19 +156,6 @@ tapcell -distance $::env(TAP_DISTANCE) \
     -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
 source $::env(FLOW_DIR)/channel_taps.tcl
-
-# ----------------------------------------------------------------------------
-# Blockages
-# ----------------------------------------------------------------------------
-# Channel heads above the read data carry the write and address wiring.
-# Soft blockages keep the bulk of the logic out, so that the channel mouths
-# stay free for the read registers beside the read data pins.
-set read_top [expr {$ram_y + $::env(FIELD_READ_HEIGHT)}]
-foreach {near far} [lrange $placed 0 7] {
-    set left [expr {[dbu [[$near getBBox] xMax]] + $::env(MACRO_ROWS_HALO_X)}]
-    set right [expr {[dbu [[$far getBBox] xMin]] - $::env(MACRO_ROWS_HALO_X)}]
-    create_blockage -region [list $left $read_top $right $core_y1] -soft
-}
 
 # ----------------------------------------------------------------------------
 # Pins

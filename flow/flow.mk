@@ -46,7 +46,6 @@ export CORE_UTILIZATION       = 52
 export CORE_ASPECT_WIDTH      = 1.3
 export CORE_MARGIN            = 2.16
 export FIELD_CHANNEL          = 12.0
-export FIELD_READ_HEIGHT      = 68.0
 export WEIGHT_GAP             = 20.0
 export MACRO_ROWS_HALO_X      = 1.08
 export MACRO_ROWS_HALO_Y      = 2.16

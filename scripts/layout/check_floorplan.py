@@ -71,7 +71,7 @@ def plain(name):
 
 
 def read_def(path):
-    layout = {"rows": [], "components": {}, "pins": {}, "nets": {}, "blockages": []}
+    layout = {"rows": [], "components": {}, "pins": {}, "nets": {}}
     with open(path) as handle:
         text = handle.read()
 
@@ -112,13 +112,6 @@ def read_def(path):
             "layers": layers,
             "use": use.group(1) if use else "SIGNAL",
             "at": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None}
-
-    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
-    if section:
-        for match in re.finditer(r"- PLACEMENT([^;]*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
-                                 section.group(1)):
-            box = [float(v) / units for v in match.groups()[1:]]
-            layout["blockages"].append({"soft": "SOFT" in match.group(1), "box": box})
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     for item in section.group(1).split(";"):
@@ -195,7 +188,7 @@ def check_utilization(report, layout, masters, settings, core):
     report.result("utilization", problems, f"{utilization:.1f}% placed (start {start:.0f}%)")
 
 
-def check_keepouts(report, layout, masters, settings, macros, channels):
+def check_keepouts(report, layout, masters, settings, macros):
     halo_x = float(settings["MACRO_ROWS_HALO_X"])
     halo_y = float(settings["MACRO_ROWS_HALO_Y"])
     zones = [(b[0] - halo_x + 0.001, b[1] - halo_y + 0.001, b[2] + halo_x - 0.001, b[3] + halo_y - 0.001)
@@ -210,12 +203,7 @@ def check_keepouts(report, layout, masters, settings, macros, channels):
             if box[0] < zone[2] and box[2] > zone[0] and box[1] < zone[3] and box[3] > zone[1]:
                 problems.append(f"{name} inside a macro keep-out at ({box[0]:.2f}, {box[1]:.2f})")
                 break
-    for left, right in channels:
-        if not any(b["soft"] and b["box"][0] >= left - 0.01 and b["box"][2] <= right + 0.01
-                   for b in layout["blockages"]):
-            problems.append(f"no soft blockage in the channel {left:.2f} to {right:.2f} um")
-    report.result("keep-outs", problems,
-                  f"halo {halo_x} x {halo_y} um clear, {len(channels)} channel blockages")
+    report.result("keep-outs", problems, f"halo {halo_x} x {halo_y} um around {len(macros)} macros clear")
 
 
 def check_macros(report, layout, masters, settings, core):
@@ -224,11 +212,10 @@ def check_macros(report, layout, masters, settings, core):
                    key=index_key)
     weight = [name for name, c in layout["components"].items() if c["master"] == WEIGHT_RAM]
     boxes = {name: box_of(layout["components"][name], masters) for name in field + weight}
-    channels = []
     if len(field) != 8 or len(weight) != 1:
         problems.append(f"found {len(field)} field RAMs and {len(weight)} weight RAMs, expected 8 and 1")
         report.result("macros", problems, "")
-        return boxes, channels
+        return boxes
 
     for name in field + weight:
         if abs(boxes[name][3] - core[3]) > FLUSH_UM:
@@ -247,7 +234,6 @@ def check_macros(report, layout, masters, settings, core):
         channel = boxes[far][0] - boxes[near][2]
         if abs(channel - channel_target) > 0.1:
             problems.append(f"channel of pair {bank} is {channel:.3f} um, target {channel_target}")
-        channels.append((boxes[near][2], boxes[far][0]))
         if bank:
             gap = boxes[near][0] - boxes[row[2 * bank - 1]][2]
             if not 0 <= gap < 0.1:
@@ -264,7 +250,7 @@ def check_macros(report, layout, masters, settings, core):
     report.result("macros", problems,
                   f"field row {boxes[row[0]][0]:.2f} to {boxes[row[-1]][2]:.2f} um in 4 MY/R0 pairs, "
                   f"weight RAM at ({boxes[name][0]:.2f}, {boxes[name][1]:.2f}) R0")
-    return boxes, channels
+    return boxes
 
 
 def side_of(point, die):
@@ -474,8 +460,8 @@ def main():
 
     check_outline(report, layout, settings, core)
     check_utilization(report, layout, masters, settings, core)
-    macros, channels = check_macros(report, layout, masters, settings, core)
-    check_keepouts(report, layout, masters, settings, macros, channels)
+    macros = check_macros(report, layout, masters, settings, core)
+    check_keepouts(report, layout, masters, settings, macros)
     check_pins(report, layout, settings)
     check_layers(report, layout, settings)
     check_chains(report, layout, masters, settings, args.chains)

@@ -1,7 +1,7 @@
 # Placed layout that breaks the floorplan rules on purpose: bank 2 of half 0
 # faces away from its channel, the weight RAM is mirrored and off the corner,
-# a cell stands in a keep-out, res_tdata[0] is on the west edge, the channels
-# have no blockage and no scan chain is stitched.
+# a cell stands in a keep-out, res_tdata[0] is on the west edge and no scan
+# chain is stitched.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

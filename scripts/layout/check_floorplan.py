@@ -2,12 +2,7 @@
 # ============================================================================
 # check_floorplan.py  Placed layout held to the floorplan and scan targets
 # ============================================================================
-"""Usage: check_floorplan.py DEF [--flow FLOW_MK] [--chains CHAINS]
-
-Reads the placed DEF, the kit's LEF files and the flow's settings, and checks
-the outline, utilization, keep-outs, macro row, pin sides, routing layers and
-scan chains. Exits 1 on any failed or unrunnable check.
-"""
+"""Placed layout held to the floorplan and scan rules."""
 
 import argparse
 import fnmatch
@@ -24,6 +19,8 @@ SIDES = [("vec_*", "west"), ("cfg_*", "west"), ("res_*", "east"),
 FIELD_RAM = "fakeram7_2048x39"
 WEIGHT_RAM = "fakeram7_256x256"
 FLUSH_UM = 0.06
+
+# Scan flops, taps and repair buffers add up to 8 points after the floorplan
 PLACED_UTILIZATION_GROWTH = 8.0
 
 

@@ -86,8 +86,16 @@ PNR_STAGE = mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports && \
             || { tail -20 $(PNR_DIR)/logs/$(2).log; exit 1; }
 
 # Settings and constraints count for every stage, so a change to either
-# restarts the flow at the floorplan.
-$(PNR_DIR)/1_1_floorplan.odb: $(NETLIST) $(SDC_FILE) $(wildcard constraints/*.sdc) \
+# restarts the flow at the floorplan. The inputs' names are recorded too, so
+# that a run from another netlist never reuses these stages.
+$(PNR_DIR)/inputs.txt: FORCE
+	@mkdir -p $(PNR_DIR)
+	@echo "$(abspath $(NETLIST)) $(abspath $(SDC_FILE))" | cmp -s - $@ \
+	  || echo "$(abspath $(NETLIST)) $(abspath $(SDC_FILE))" > $@
+
+FORCE:
+
+$(PNR_DIR)/1_1_floorplan.odb: $(NETLIST) $(SDC_FILE) $(wildcard constraints/*.sdc) $(PNR_DIR)/inputs.txt \
                               $(FLOW_DIR)/flow.mk $(FLOW_DIR)/setup.tcl \
                               $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/channel_taps.tcl
 	$(call PNR_STAGE,floorplan,1_1_floorplan)

@@ -9,7 +9,7 @@ load_design $::env(RESULTS_DIR)/2_2_stitch.odb
 # Repair and legalize
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -77,6 +77,7 @@ export SCAN_EN_CELL           = BUFx8_ASAP7_75t_L
 export SCAN_EN_FANOUT         = 12
 export PLACE_DENSITY          = 0.62
 export PLACE_SEED             = 1
+export MAX_WIRE_LENGTH        = 150
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -1,0 +1,282 @@
+// ============================================================================
+// douz_gme_smoke_tb.sv  One-field smoke test through the block top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module douz_gme_smoke_tb;
+
+  localparam int BEATS       = 8160;
+  localparam int FRAME_BEATS = 1025;
+  localparam int TIMEOUT     = 60000;
+
+  // ==========================================================================
+  // Clocks and ports
+  // ==========================================================================
+
+  // Both clocks come from one process, so clk_cfg rises in the same time
+  // step as every second clk_core edge.
+  logic clk_core = 1'b0;
+  logic clk_cfg  = 1'b0;
+  logic phase    = 1'b0;
+
+  initial begin
+    forever begin
+      #0.4445;
+      clk_core = 1'b1;
+      if (!phase) begin
+        clk_cfg = 1'b1;
+      end
+      #0.4445;
+      clk_core = 1'b0;
+      if (phase) begin
+        clk_cfg = 1'b0;
+      end
+      phase = ~phase;
+    end
+  end
+
+  logic        rst_core_n  = 1'b0;
+  logic        rst_cfg_n   = 1'b0;
+  logic [15:0] scan_out;
+  logic        vec_tvalid  = 1'b0;
+  logic        vec_tready;
+  logic [63:0] vec_tdata   = 64'd0;
+  logic        vec_tlast   = 1'b0;
+  logic        res_tvalid;
+  logic        res_tready  = 1'b1;
+  logic [63:0] res_tdata;
+  logic        res_tlast;
+  logic        cfg_awvalid = 1'b0;
+  logic        cfg_awready;
+  logic [11:0] cfg_awaddr  = 12'd0;
+  logic        cfg_wvalid  = 1'b0;
+  logic        cfg_wready;
+  logic [31:0] cfg_wdata   = 32'd0;
+  logic        cfg_bvalid;
+  logic [1:0]  cfg_bresp;
+  logic        cfg_arvalid = 1'b0;
+  logic        cfg_arready;
+  logic [11:0] cfg_araddr  = 12'd0;
+  logic        cfg_rvalid;
+  logic [31:0] cfg_rdata;
+  logic [1:0]  cfg_rresp;
+  logic        cfg_irq;
+
+  douz_gme dut (
+    .clk_core    (clk_core),
+    .clk_cfg     (clk_cfg),
+    .rst_core_n  (rst_core_n),
+    .rst_cfg_n   (rst_cfg_n),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (16'd0),
+    .scan_out    (scan_out),
+    .vec_tvalid  (vec_tvalid),
+    .vec_tready  (vec_tready),
+    .vec_tdata   (vec_tdata),
+    .vec_tlast   (vec_tlast),
+    .res_tvalid  (res_tvalid),
+    .res_tready  (res_tready),
+    .res_tdata   (res_tdata),
+    .res_tlast   (res_tlast),
+    .cfg_awvalid (cfg_awvalid),
+    .cfg_awready (cfg_awready),
+    .cfg_awaddr  (cfg_awaddr),
+    .cfg_wvalid  (cfg_wvalid),
+    .cfg_wready  (cfg_wready),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_wstrb   (4'hf),
+    .cfg_bvalid  (cfg_bvalid),
+    .cfg_bready  (1'b1),
+    .cfg_bresp   (cfg_bresp),
+    .cfg_arvalid (cfg_arvalid),
+    .cfg_arready (cfg_arready),
+    .cfg_araddr  (cfg_araddr),
+    .cfg_rvalid  (cfg_rvalid),
+    .cfg_rready  (1'b1),
+    .cfg_rdata   (cfg_rdata),
+    .cfg_rresp   (cfg_rresp),
+    .cfg_irq     (cfg_irq)
+  );
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [64:0] field_beats [BEATS];
+  logic [64:0] expected    [FRAME_BEATS];
+  logic [31:0] config_words [32];
+  string       cases;
+
+  initial begin
+    for (int i = 0; i < 32; i++) begin
+      config_words[i] = 32'hffff_ffff;
+    end
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
+    $readmemh({cases, "/f_pan.vec"}, field_beats);
+    $readmemh({cases, "/f_pan__c_one.res"}, expected);
+    $readmemh({cases, "/c_one.cfg"}, config_words);
+  end
+
+  // ==========================================================================
+  // Cycle count and result capture
+  // ==========================================================================
+
+  int cycle           = 0;
+  int last_beat_cycle = -1;
+  int first_res_cycle = -1;
+  int last_res_cycle  = -1;
+  int fit_start_cycle = -1;
+  int beats_out       = 0;
+  int mismatches      = 0;
+  int errors          = 0;
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge clk_core) begin
+    if (vec_tvalid && vec_tready && vec_tlast) begin
+      last_beat_cycle <= cycle;
+    end
+    if (dut.u_seq.fit_start && (fit_start_cycle < 0)) begin
+      fit_start_cycle <= cycle;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (res_tvalid && res_tready) begin
+      if (beats_out == 0) begin
+        first_res_cycle <= cycle;
+      end
+      if (beats_out < FRAME_BEATS) begin
+        if ({res_tlast, res_tdata} !== expected[beats_out]) begin
+          if (mismatches < 8) begin
+            $display("beat %0d: got %0d %h, expected %0d %h", beats_out, res_tlast, res_tdata,
+                     expected[beats_out][64], expected[beats_out][63:0]);
+          end
+          mismatches <= mismatches + 1;
+        end
+      end
+      if (res_tlast) begin
+        last_res_cycle <= cycle;
+      end
+      beats_out <= beats_out + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  // Stimulus changes at falling edges, where every handshake output of the
+  // block is stable, so that no simulator can race it against a rising edge.
+  task automatic cfg_write(input logic [11:0] address, input logic [31:0] data);
+    @(negedge clk_cfg);
+    cfg_awvalid = 1'b1;
+    cfg_wvalid  = 1'b1;
+    cfg_awaddr  = address;
+    cfg_wdata   = data;
+    while (!(cfg_awready && cfg_wready)) begin
+      @(negedge clk_cfg);
+    end
+    @(negedge clk_cfg);
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    while (!cfg_bvalid) begin
+      @(negedge clk_cfg);
+    end
+    if (cfg_bresp != 2'b00) begin
+      $display("write %h: response %b", address, cfg_bresp);
+      errors++;
+    end
+    @(negedge clk_cfg);
+  endtask
+
+  task automatic cfg_read(input logic [11:0] address, output logic [31:0] data);
+    @(negedge clk_cfg);
+    cfg_arvalid = 1'b1;
+    cfg_araddr  = address;
+    while (!cfg_arready) begin
+      @(negedge clk_cfg);
+    end
+    @(negedge clk_cfg);
+    cfg_arvalid = 1'b0;
+    while (!cfg_rvalid) begin
+      @(negedge clk_cfg);
+    end
+    data = cfg_rdata;
+    @(negedge clk_cfg);
+  endtask
+
+  // ==========================================================================
+  // Test
+  // ==========================================================================
+
+  logic [31:0] value;
+
+  initial begin
+    repeat (16) @(posedge clk_cfg);
+    rst_core_n <= 1'b1;
+    rst_cfg_n  <= 1'b1;
+    repeat (4) @(posedge clk_cfg);
+
+    // One pass, then commit
+    for (int i = 0; i < 32; i += 2) begin
+      if (config_words[i] != 32'hffff_ffff) begin
+        cfg_write(config_words[i][11:0], config_words[i+1]);
+      end
+    end
+    cfg_read(12'h050, value);
+    if (value != 32'd1) begin
+      $display("C_PASSES reads %0d, expected 1", value);
+      errors++;
+    end
+
+    // One field at full rate
+    for (int n = 0; n < BEATS; n++) begin
+      @(negedge clk_core);
+      vec_tvalid = 1'b1;
+      vec_tdata  = field_beats[n][63:0];
+      vec_tlast  = field_beats[n][64];
+      while (!vec_tready) begin
+        @(negedge clk_core);
+      end
+    end
+    @(negedge clk_core);
+    vec_tvalid = 1'b0;
+    vec_tlast  = 1'b0;
+
+    fork
+      wait (beats_out >= FRAME_BEATS);
+      repeat (TIMEOUT) @(posedge clk_core);
+    join_any
+    repeat (8) @(posedge clk_cfg);
+
+    cfg_read(12'h008, value);
+    if (value[0] != 1'b1) begin
+      $display("STATUS %h: FIT_DONE not set", value);
+      errors++;
+    end
+    cfg_read(12'h044, value);
+    if (value != 32'd1) begin
+      $display("FIT_COUNT %0d, expected 1", value);
+      errors++;
+    end
+
+    $display("fit start %0d cycles after the last vector's acceptance", fit_start_cycle - last_beat_cycle);
+    $display("first result beat after %0d cycles, last after %0d cycles", first_res_cycle - last_beat_cycle,
+             last_res_cycle - last_beat_cycle);
+    $display("result beats %0d, mismatches %0d", beats_out, mismatches);
+    if ((beats_out == FRAME_BEATS) && (mismatches == 0) && (errors == 0)) begin
+      $display("SMOKE PASS");
+    end else begin
+      $display("SMOKE FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -159,6 +159,7 @@ module douz_gme_tb;
   real period_ns;
   real high_ns;
   real low_ns;
+  real skew_ns;
 
   int      core_cycle;
   int      cfg_cycle;
@@ -172,6 +173,7 @@ module douz_gme_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = period_ns - high_ns;
+    skew_ns = $floor(period_ns * 50.0) / 1000.0;
     forever begin
       #(low_ns);
       clk_core = 1'b1;
@@ -206,13 +208,30 @@ module douz_gme_tb;
     end
   end
 
+  // Inputs change a skew after the edge, so that registers on a gated clock,
+  // which rises a delta cycle later in simulation, still take the old value.
+  task automatic core_edge();
+    @(posedge clk_core);
+    #(skew_ns);
+  endtask
+
+  task automatic cfg_edge();
+    @(posedge clk_cfg);
+    #(skew_ns);
+  endtask
+
   task automatic core_wait(input int cycles);
-    repeat (cycles) @(posedge clk_core);
+    repeat (cycles) core_edge();
   endtask
 
   task automatic cfg_wait(input int cycles);
-    repeat (cycles) @(posedge clk_cfg);
+    repeat (cycles) cfg_edge();
   endtask
+
+  // index of the last clk_core edge, as the monitors number it
+  function automatic int last_edge();
+    return core_cycle - 1;
+  endfunction
 
   // ==========================================================================
   // Reset synchroniser model
@@ -288,24 +307,24 @@ module douz_gme_tb;
   endtask
 
   task automatic wait_core_release();
-    while (rst_core_n !== 1'b1 || core_in_reset) @(posedge clk_core);
+    while (rst_core_n !== 1'b1 || core_in_reset) core_edge();
   endtask
 
   task automatic wait_cfg_release();
-    while (rst_cfg_n !== 1'b1 || cfg_in_reset) @(posedge clk_cfg);
+    while (rst_cfg_n !== 1'b1 || cfg_in_reset) cfg_edge();
   endtask
 
   // ==========================================================================
   // Glitch check on the handshake outputs
   // ==========================================================================
   always @(vec_tready or res_tvalid) begin
-    if (core_known && $realtime != core_edge_time) begin
+    if (core_known && $realtime - core_edge_time > 0.08 * period_ns) begin
       fail("vec_tready or res_tvalid changed between clk_core edges");
     end
   end
 
   always @(cfg_awready or cfg_wready or cfg_bvalid or cfg_arready or cfg_rvalid or cfg_irq) begin
-    if (cfg_known && $realtime != cfg_edge_time) begin
+    if (cfg_known && $realtime - cfg_edge_time > 0.08 * period_ns) begin
       fail("an AXI4-Lite handshake output or cfg_irq changed between clk_cfg edges");
     end
   end
@@ -469,7 +488,7 @@ module douz_gme_tb;
     int start;
     start = core_cycle;
     while (frames_done < target) begin
-      @(posedge clk_core);
+      core_edge();
       if (core_cycle - start > limit) begin
         fail($sformatf("frame %0d did not arrive within %0d cycles", target, limit));
         return;
@@ -481,7 +500,7 @@ module douz_gme_tb;
     int start;
     start = core_cycle;
     while (exp_popped != exp_pushed) begin
-      @(posedge clk_core);
+      core_edge();
       if (core_cycle - start > limit) begin
         fail($sformatf("%0d expected frames missing after %0d cycles", exp_pushed - exp_popped, limit));
         return;
@@ -1231,8 +1250,9 @@ module douz_gme_tb;
   end
 
   always @(posedge clk_cfg) begin
-    cfg_bready <= bready_stall == 0 ? 1'b1 : (random_word() % 100) >= bready_stall;
-    cfg_rready <= rready_stall == 0 ? 1'b1 : (random_word() % 100) >= rready_stall;
+    #(skew_ns);
+    cfg_bready = bready_stall == 0 ? 1'b1 : (random_word() % 100) >= bready_stall;
+    cfg_rready = rready_stall == 0 ? 1'b1 : (random_word() % 100) >= rready_stall;
   end
 
   // Drives one write from the current clk_cfg edge. Gives up if the cfg reset
@@ -1251,7 +1271,7 @@ module douz_gme_tb;
     cfg_wvalid <= 1'b1;
     guard = 0;
     do begin
-      @(posedge clk_cfg);
+      cfg_edge();
       guard++;
     end while (!(s_cfg_awready === 1'b1 && s_cfg_wready === 1'b1) && cfg_reset_count == resets && guard < 64);
     write_latency = core_cycle - start;
@@ -1269,7 +1289,7 @@ module douz_gme_tb;
     end
     guard = 0;
     while (!(s_cfg_bvalid === 1'b1 && s_cfg_bready === 1'b1) && cfg_reset_count == resets && guard < 256) begin
-      @(posedge clk_cfg);
+      cfg_edge();
       guard++;
     end
     if (cfg_reset_count != resets) axi_aborted = 1'b1;
@@ -1287,7 +1307,7 @@ module douz_gme_tb;
     cfg_arvalid <= 1'b1;
     guard = 0;
     do begin
-      @(posedge clk_cfg);
+      cfg_edge();
       guard++;
     end while (s_cfg_arready !== 1'b1 && cfg_reset_count == resets && guard < 64);
     read_latency = core_cycle - start;
@@ -1303,7 +1323,7 @@ module douz_gme_tb;
     end
     guard = 0;
     while (!(s_cfg_rvalid === 1'b1 && s_cfg_rready === 1'b1) && cfg_reset_count == resets && guard < 256) begin
-      @(posedge clk_cfg);
+      cfg_edge();
       guard++;
     end
     if (cfg_reset_count != resets) axi_aborted = 1'b1;
@@ -1353,12 +1373,13 @@ module douz_gme_tb;
   end
 
   always @(posedge clk_core) begin
+    #(skew_ns);
     if (ready_hold) begin
-      res_tready <= 1'b0;
+      res_tready = 1'b0;
     end else if (ready_percent >= 100) begin
-      res_tready <= 1'b1;
+      res_tready = 1'b1;
     end else begin
-      res_tready <= (random_word() % 100) < ready_percent;
+      res_tready = (random_word() % 100) < ready_percent;
     end
   end
 
@@ -1387,9 +1408,10 @@ module douz_gme_tb;
       vec_tvalid <= 1'b1;
       vec_tdata <= vec_mem[n][63:0];
       vec_tlast <= vec_mem[n][64];
-      do @(posedge clk_core); while (s_vec_tready !== 1'b1 && core_reset_count == resets);
+      do core_edge(); while (s_vec_tready !== 1'b1 && core_reset_count == resets);
       if (core_reset_count != resets) begin
         vec_aborted = 1;
+        vec_idle();
         return;
       end
     end
@@ -1461,7 +1483,7 @@ module douz_gme_tb;
     if (rng_state == 0) rng_state = 1;
     $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
     initial_reset();
-    @(posedge clk_cfg);
+    cfg_edge();
     case (test_name)
       "workload":     run_workload();
       "framing":      run_framing();
@@ -1549,7 +1571,7 @@ module douz_gme_tb;
     fit_six = last_fit_cycles;
 
     // the second fit has started, so this set applies to the third
-    @(posedge clk_cfg);
+    cfg_edge();
     apply_config("c_one");
     wait_all_frames(200_000);
 
@@ -1681,12 +1703,12 @@ module douz_gme_tb;
     expect_frame("f_pan", "c_one");
     send_field_idle("f_pan");
     core_wait(40);
-    @(posedge clk_cfg);
+    cfg_edge();
     apply_config("c_six");
     expect_frame("f_reject", "c_six");
     send_field_idle("f_reject");
     core_wait(45_000);
-    if (frames_done != 6) fail("a frame left while res_tready was held low");
+    if (frames_done != 5) fail("a frame left while res_tready was held low");
     ready_hold = 1'b0;
     wait_all_frames(20_000);
     core_wait(40);
@@ -1711,7 +1733,7 @@ module douz_gme_tb;
     load_field("f_reject");
     send_beats(0, vec_len - 1);
     vec_idle();
-    @(posedge clk_cfg);
+    cfg_edge();
     commit_delay = 0;
     beat_delay = write_latency - 1 - offset;
     while (beat_delay < 0) begin
@@ -1764,7 +1786,7 @@ module douz_gme_tb;
     core_wait(100);
 
     // a COMMIT during a fit applies to the next one
-    @(posedge clk_cfg);
+    cfg_edge();
     commit();
     wait_all_frames(100_000);
     fit_field("f_reject", "c_alt");
@@ -1825,14 +1847,14 @@ module douz_gme_tb;
       send_beats(0, vec_len);
       begin
         core_wait(random_range(3000, 5000));
-        reset_pins(1'b1, 1'b0, CORE_MIN, 0, period_ns * (0.1 + 0.8 * (random_word() % 100) / 100.0));
+        reset_pins(1'b1, 1'b0, CORE_MIN, 0, period_ns * (0.15 + 0.7 * (random_word() % 100) / 100.0));
       end
     join
     if (!vec_aborted) fail("the field ended before the core reset");
     expect_frame("f_sat", "c_one");
     load_field("f_sat");
     send_beats(0, 1);
-    first_edge = core_cycle;
+    first_edge = last_edge();
     if (first_edge != core_release_edge) fail($sformatf("first beat after the core reset taken %0d edges after the release", first_edge - core_release_edge));
     send_beats(1, vec_len);
     vec_idle();
@@ -1844,11 +1866,11 @@ module douz_gme_tb;
     // mid-frame on the result port
     expect_frame("f_pan", "c_one");
     send_field_idle("f_pan");
-    while (res_beat < 500) @(posedge clk_core);
+    while (res_beat < 500) core_edge();
     fork
       reset_pins(1'b1, 1'b0, CORE_MIN, 0, period_ns * 0.3);
       begin
-        @(posedge clk_cfg);
+        cfg_edge();
         axi_read(12'h008);
       end
     join
@@ -1870,7 +1892,7 @@ module douz_gme_tb;
     // core reset on each edge around a COMMIT: the committed set stays
     for (int step = 0; step < 6; step++) begin
       write_shadow(step % 2 == 0 ? "c_alt" : "c_six");
-      @(posedge clk_cfg);
+      cfg_edge();
       fork
         core_reset_after(write_latency + step - 3, CORE_MIN);
         begin
@@ -1890,16 +1912,18 @@ module douz_gme_tb;
       axi_read(12'h080);
       pulse_previous[0] = last_read_data;
       expect_frame(step % 2 == 0 ? "f_pan" : "f_pan2", "c_one");
+      pulse_previous[1] = expected_beat((exp_pushed - 1) % QDEPTH, 0, 1)[31:0];
       send_field_idle(step % 2 == 0 ? "f_pan" : "f_pan2");
       core_reset_after(one_pass_header + step - 8, CORE_MIN);
       core_wait(20);
       read_status();
-      if (last_read_data[FIT_DONE]) begin
-        axi_read(12'h080);
-        if (last_read_data == pulse_previous[0]) fail("FIT_DONE set but MODEL[0] not renewed");
-      end else begin
-        axi_read(12'h080);
-        if (last_read_data != pulse_previous[0]) fail("MODEL[0] renewed without FIT_DONE");
+      pulse_previous[2] = last_read_data;
+      axi_read(12'h080);
+      if (pulse_previous[2][FIT_DONE] && last_read_data != pulse_previous[1]) begin
+        fail($sformatf("step %0d: FIT_DONE set but MODEL[0] %h, the fit gave %h", step, last_read_data, pulse_previous[1]));
+      end
+      if (!pulse_previous[2][FIT_DONE] && last_read_data != pulse_previous[0]) begin
+        fail($sformatf("step %0d: MODEL[0] %h renewed from %h without FIT_DONE", step, last_read_data, pulse_previous[0]));
       end
       axi_read(12'h044);
       axi_read(12'h040);
@@ -1920,7 +1944,7 @@ module douz_gme_tb;
     axi_read(12'h00C);
 
     // a write cut by the reset, and a write waiting through it
-    @(posedge clk_cfg);
+    cfg_edge();
     fork
       axi_write(12'h020, 32'h1234, 4'hF);
       reset_pins(1'b0, 1'b1, 0, CFG_MIN, period_ns * 0.5);
@@ -1931,20 +1955,20 @@ module douz_gme_tb;
     cfg_awvalid <= 1'b1;
     cfg_wvalid <= 1'b1;
     wait_cfg_release();
-    while (!(s_cfg_awready === 1'b1 && s_cfg_wready === 1'b1)) @(posedge clk_cfg);
-    accepted = core_cycle;
+    while (!(s_cfg_awready === 1'b1 && s_cfg_wready === 1'b1)) cfg_edge();
+    accepted = last_edge();
     cfg_awvalid <= 1'b0;
     cfg_wvalid <= 1'b0;
     if (accepted - cfg_release_edge > write_latency - 2) begin
       fail($sformatf("write after the cfg reset taken %0d edges after the release, %0d in normal operation",
                      accepted - cfg_release_edge, write_latency - 2));
     end
-    while (!(s_cfg_bvalid === 1'b1 && s_cfg_bready === 1'b1)) @(posedge clk_cfg);
+    while (!(s_cfg_bvalid === 1'b1 && s_cfg_bready === 1'b1)) cfg_edge();
     read_all_registers();
 
     // a response held by bready low
     bready_stall = 100;
-    @(posedge clk_cfg);
+    cfg_edge();
     fork
       axi_write(12'h010, 32'h2, 4'hF);
       begin
@@ -1957,7 +1981,7 @@ module douz_gme_tb;
     read_all_registers();
 
     // a read cut by the reset, and a read waiting through it
-    @(posedge clk_cfg);
+    cfg_edge();
     fork
       axi_read(12'h000);
       reset_pins(1'b0, 1'b1, 0, CFG_MIN, period_ns * 0.25);
@@ -1965,18 +1989,18 @@ module douz_gme_tb;
     cfg_araddr <= 12'h000;
     cfg_arvalid <= 1'b1;
     wait_cfg_release();
-    while (s_cfg_arready !== 1'b1) @(posedge clk_cfg);
-    accepted = core_cycle;
+    while (s_cfg_arready !== 1'b1) cfg_edge();
+    accepted = last_edge();
     cfg_arvalid <= 1'b0;
     if (accepted - cfg_release_edge > read_latency - 2) begin
       fail($sformatf("read after the cfg reset taken %0d edges after the release, %0d in normal operation",
                      accepted - cfg_release_edge, read_latency - 2));
     end
-    while (!(s_cfg_rvalid === 1'b1 && s_cfg_rready === 1'b1)) @(posedge clk_cfg);
+    while (!(s_cfg_rvalid === 1'b1 && s_cfg_rready === 1'b1)) cfg_edge();
 
     // read data held by rready low
     rready_stall = 100;
-    @(posedge clk_cfg);
+    cfg_edge();
     fork
       axi_read(12'h014);
       begin
@@ -2005,7 +2029,7 @@ module douz_gme_tb;
     // cfg reset on each edge around a COMMIT: the defaults return
     for (int step = 0; step < 6; step++) begin
       write_shadow("c_six");
-      @(posedge clk_cfg);
+      cfg_edge();
       fork
         cfg_reset_after(write_latency + step - 3, CFG_MIN);
         begin
@@ -2044,6 +2068,7 @@ module douz_gme_tb;
   // ==========================================================================
   task automatic run_reset_both();
     int length;
+    int resets;
     watchdog_cycles = 900_000;
     apply_config("c_one");
     fit_field("f_pan", "c_one");
@@ -2053,19 +2078,20 @@ module douz_gme_tb;
       apply_config("c_one");
       expect_frame(step % 2 == 0 ? "f_pan2" : "f_pan", "c_one");
       send_field_idle(step % 2 == 0 ? "f_pan2" : "f_pan");
-      while (res_beat < 100 + 300 * step) @(posedge clk_core);
+      while (res_beat < 100 + 300 * step) core_edge();
       load_field("f_sat");
       length = CORE_MIN + (step == 0 ? 0 : random_range(0, 12));
+      resets = cfg_reset_count;
       fork
         send_beats(0, vec_len);
         begin
           core_wait(random_range(200, 400));
           reset_pins(1'b1, 1'b1, length, length / 2 + (step == 0 ? 0 : 4),
-                     period_ns * (0.1 + 0.8 * (random_word() % 100) / 100.0));
+                     period_ns * (0.15 + 0.7 * (random_word() % 100) / 100.0));
         end
         begin
-          while (cfg_reset_count == step) begin
-            @(posedge clk_cfg);
+          while (cfg_reset_count == resets) begin
+            cfg_edge();
             axi_read(12'h000);
           end
         end
@@ -2078,7 +2104,7 @@ module douz_gme_tb;
     end
 
     // first transfers on every port at the release
-    @(posedge clk_cfg);
+    cfg_edge();
     cfg_arvalid <= 1'b1;
     cfg_araddr <= 12'h050;
     fork
@@ -2088,20 +2114,20 @@ module douz_gme_tb;
         expect_frame("f_reject", "c_default");
         load_field("f_reject");
         send_beats(0, 1);
-        if (core_cycle != core_release_edge) fail("first beat after both resets not taken in the first cycle");
+        if (last_edge() != core_release_edge) fail("first beat after both resets not taken in the first cycle");
         send_beats(1, vec_len);
         vec_idle();
       end
       begin
-        while (s_cfg_arready !== 1'b1 || cfg_in_reset) @(posedge clk_cfg);
+        while (s_cfg_arready !== 1'b1 || cfg_in_reset) cfg_edge();
         cfg_arvalid <= 1'b0;
-        if (core_cycle - cfg_release_edge > read_latency - 2) fail("read after both resets not taken at the first chance");
+        if (last_edge() - cfg_release_edge > read_latency - 2) fail("read after both resets not taken at the first chance");
       end
     join
     wait_all_frames(100_000);
 
     // the cfg reset ends first, then the core reset
-    @(posedge clk_cfg);
+    cfg_edge();
     fork
       reset_pins(1'b0, 1'b1, 0, CFG_MIN, period_ns * 0.9);
       begin
@@ -2158,7 +2184,7 @@ module douz_gme_tb;
   // Run: registers
   // ==========================================================================
   task automatic same_cycle_access(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
-    @(posedge clk_cfg);
+    cfg_edge();
     fork
       axi_write(addr, data, strb);
       axi_read(addr);

@@ -10,6 +10,9 @@
     "rtl/gme_resid.sv",
     "rtl/gme_monomial.sv",
     "rtl/gme_lane.sv",
+    "rtl/gme_solver_multiplier.sv",
+    "rtl/gme_solver_divider.sv",
+    "rtl/gme_solver_matrix.sv",
     "rtl/gme_solver.sv",
     "rtl/gme_vec_in.sv",
     "rtl/gme_field_buf.sv",

@@ -72,7 +72,7 @@ if {[llength $gates]} { set_dont_touch $gates }
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 write_netlist $out/$top.v
 
 # ------------------------------------------------------------------------------
@@ -100,8 +100,8 @@ foreach pin [all_registers -data_pins] {
   }
 }
 set report [open $out/stages.txt w]
-puts $report [format "%-6s %10s %10s" stage bits worst_ps]
+puts $report [format "%-6s %10s %14s" stage bits worst_slack_ps]
 foreach stage [lsort [array names stage_slack]] {
-  puts $report [format "p%-5s %10d %10.1f" $stage $stage_count($stage) $stage_slack($stage)]
+  puts $report [format "p%-5s %10d %14.1f" $stage $stage_count($stage) $stage_slack($stage)]
 }
 close $report

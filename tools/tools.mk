@@ -26,8 +26,14 @@ SLOW_LIBS := $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-$(SYN_NETLIST): $(RTL_FILES) $(SYN_SDC) constraints/common.sdc constraints/interfaces.sdc \
-                tools/synth.tcl scripts/ci/vt_share.py
+# The options file changes only when LANES or the SDC does, so that either
+# rebuilds the netlist and the reference.
+SYN_OPTIONS := lanes $(LANES) sdc $(SYN_SDC) files $(RTL_FILES)
+$(shell mkdir -p $(SYN_DIR); echo '$(SYN_OPTIONS)' | cmp -s - $(SYN_DIR)/options \
+  || echo '$(SYN_OPTIONS)' > $(SYN_DIR)/options)
+
+$(SYN_NETLIST): $(RTL_FILES) $(SYN_DIR)/options $(SYN_SDC) constraints/common.sdc \
+                constraints/interfaces.sdc tools/synth.tcl scripts/ci/vt_share.py
 	@mkdir -p $(SYN_DIR)
 	$(SYNTH) tools/synth.tcl out $(SYN_DIR) lanes $(LANES) sdc $(SYN_SDC) threads $(THREADS) \
 	  inc "$(RTL_INC)" -- $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
@@ -40,7 +46,9 @@ $(SYN_NETLIST): $(RTL_FILES) $(SYN_SDC) constraints/common.sdc constraints/inter
 # ------------------------------------------------------------------------------
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. The scan chains are
-# held in functional mode and their outputs are not compared.
+# held in functional mode and their outputs are not compared. Where the
+# reference holds an x (a read past the end of a table), any value of the
+# netlist must pass there, or the proof stops without an answer.
 EQUIV_DIR := $(BUILD)/equiv
 
 $(EQUIV_DIR)/in/net.v: $(EQUIV_SOURCE) scripts/ci/write_netlist.tcl scripts/ci/drop_output.py
@@ -49,15 +57,17 @@ $(EQUIV_DIR)/in/net.v: $(EQUIV_SOURCE) scripts/ci/write_netlist.tcl scripts/ci/d
 	  > $(EQUIV_DIR)/write_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1; }
 	python3 scripts/ci/drop_output.py $(EQUIV_DIR)/in/full.v $@ --top $(DESIGN) --port scan_out
 
-$(EQUIV_DIR)/in/ref.v: $(RTL_FILES)
+$(EQUIV_DIR)/in/ref.v: $(RTL_FILES) $(SYN_DIR)/options
 	@mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) \
 	  $(addprefix -I ,$(RTL_INC)) --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found \
 	  -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
-$(EQUIV_DIR)/job.yaml: $(SYN_NETLIST) tools/tools.mk
+$(EQUIV_DIR)/job.yaml: $(SYN_NETLIST) $(EQUIV_DIR)/in/ref.v tools/tools.mk
 	@mkdir -p $(EQUIV_DIR)/in
 	rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/in/stages
+	golden_x=free; grep -qE "^(x|undriven|full_case|parallel_case) " $(EQUIV_DIR)/in/ref.found \
+	  && golden_x=dont_care; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -66,7 +76,7 @@ $(EQUIV_DIR)/job.yaml: $(SYN_NETLIST) tools/tools.mk
 	  echo "liberty_files: [$(foreach lib,$(SLOW_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
 	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $$golden_x"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk_core', 'clk_cfg']"; \
 	  echo "control_rule: off"; \

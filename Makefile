@@ -11,8 +11,10 @@ export FLOW_HOME
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # RTL as the design description lists it
+ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INC   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+endif
 
 # Synthesis
 SYN_DIR     := $(BUILD)/syn

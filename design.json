@@ -58,8 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=framing",
+      "+test=back_to_back +seed=3",
+      "+test=solver",
+      "+test=commit",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both +seed=5",
+      "+test=backpressure +seed=7",
+      "+test=registers +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/gme_model.py",

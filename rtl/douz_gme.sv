@@ -150,6 +150,7 @@ module douz_gme #(
   logic        field_short;
   logic        field_long;
   logic        half_free_any;
+  logic        half_free_other;
   logic [1:0]  half_used;
   logic        full_any;
   logic        fit_start;
@@ -163,50 +164,52 @@ module douz_gme #(
   logic [6:0]  rd_row_p00;
 
   gme_vec_in u_vec_in (
-    .clk            (clk_core),
-    .clk_writer     (clk_writer),
-    .rst            (rst_core),
-    .rst_port       (rst_core_port),
-    .vec_tvalid     (vec_tvalid),
-    .vec_tready     (vec_tready),
-    .vec_tdata      (vec_tdata),
-    .vec_tlast      (vec_tlast),
-    .writer_gate_en (writer_gate_en),
-    .half_free_any  (half_free_any),
-    .wr_en          (wr_en),
-    .wr_first       (wr_first),
-    .wr_index       (wr_index),
-    .wr_word        (wr_word),
-    .wr_commit      (wr_commit),
-    .wr_drop        (wr_drop),
-    .field_short    (field_short),
-    .field_long     (field_long)
+    .clk             (clk_core),
+    .clk_writer      (clk_writer),
+    .rst             (rst_core),
+    .rst_port        (rst_core_port),
+    .vec_tvalid      (vec_tvalid),
+    .vec_tready      (vec_tready),
+    .vec_tdata       (vec_tdata),
+    .vec_tlast       (vec_tlast),
+    .writer_gate_en  (writer_gate_en),
+    .half_free_any   (half_free_any),
+    .half_free_other (half_free_other),
+    .wr_en           (wr_en),
+    .wr_first        (wr_first),
+    .wr_index        (wr_index),
+    .wr_word         (wr_word),
+    .wr_commit       (wr_commit),
+    .wr_drop         (wr_drop),
+    .field_short     (field_short),
+    .field_long      (field_long)
   );
 
   gme_field_buf #(
     .K (K)
   ) u_field_buf (
-    .clk           (clk_core),
-    .clk_pipe      (clk_pipe),
-    .rst           (rst_core),
-    .wr_en         (wr_en),
-    .wr_first      (wr_first),
-    .wr_index      (wr_index),
-    .wr_word       (wr_word),
-    .wr_commit     (wr_commit),
-    .wr_drop       (wr_drop),
-    .half_free_any (half_free_any),
-    .half_used     (half_used),
-    .full_any      (full_any),
-    .fit_start     (fit_start),
-    .half_release  (half_release),
-    .read_start    (read_start),
-    .read_last     (read_last),
-    .read_issue    (read_issue),
-    .rd_valid_p00  (rd_valid_p00),
-    .rd_word_p00   (rd_word_p00),
-    .rd_col_p00    (rd_col_p00),
-    .rd_row_p00    (rd_row_p00)
+    .clk             (clk_core),
+    .clk_pipe        (clk_pipe),
+    .rst             (rst_core),
+    .wr_en           (wr_en),
+    .wr_first        (wr_first),
+    .wr_index        (wr_index),
+    .wr_word         (wr_word),
+    .wr_commit       (wr_commit),
+    .wr_drop         (wr_drop),
+    .half_free_any   (half_free_any),
+    .half_free_other (half_free_other),
+    .half_used       (half_used),
+    .full_any        (full_any),
+    .fit_start       (fit_start),
+    .half_release    (half_release),
+    .read_start      (read_start),
+    .read_last       (read_last),
+    .read_issue      (read_issue),
+    .rd_valid_p00    (rd_valid_p00),
+    .rd_word_p00     (rd_word_p00),
+    .rd_col_p00      (rd_col_p00),
+    .rd_row_p00      (rd_row_p00)
   );
 
   // ==========================================================================

@@ -77,6 +77,8 @@ module gme_cfg_regs (
   logic         write_fire;
   logic         read_ready;
   logic         read_fire;
+  logic         write_response;
+  logic         read_response;
 
   logic [2:0]   passes;
   logic [7:0]   tex_min;
@@ -130,6 +132,8 @@ module gme_cfg_regs (
   assign cfg_awready = write_ready & ~rst_cfg_port;
   assign cfg_wready  = write_ready & ~rst_cfg_port;
   assign cfg_arready = read_ready & ~rst_cfg_port;
+  assign cfg_bvalid  = write_response & ~rst_cfg_port;
+  assign cfg_rvalid  = read_response & ~rst_cfg_port;
   assign write_fire  = cfg_awready & cfg_awvalid & cfg_wvalid;
   assign read_fire   = cfg_arready & cfg_arvalid;
 
@@ -139,17 +143,17 @@ module gme_cfg_regs (
     if (rst_cfg) begin
       write_ready <= 1'b0;
     end else begin
-      write_ready <= cfg_awvalid & cfg_wvalid & ~write_ready & ~cfg_bvalid;
+      write_ready <= cfg_awvalid & cfg_wvalid & ~write_ready & ~write_response;
     end
   end
 
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
-      cfg_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end else if (write_fire) begin
-      cfg_bvalid <= 1'b1;
+      write_response <= 1'b1;
     end else if (cfg_bready) begin
-      cfg_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end
   end
 
@@ -163,17 +167,17 @@ module gme_cfg_regs (
     if (rst_cfg) begin
       read_ready <= 1'b0;
     end else begin
-      read_ready <= cfg_arvalid & ~read_ready & ~cfg_rvalid;
+      read_ready <= cfg_arvalid & ~read_ready & ~read_response;
     end
   end
 
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
-      cfg_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end else if (read_fire) begin
-      cfg_rvalid <= 1'b1;
+      read_response <= 1'b1;
     end else if (cfg_rready) begin
-      cfg_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end
   end
 

@@ -17,6 +17,7 @@ module gme_field_buf #(
   input  logic        wr_commit,
   input  logic        wr_drop,
   output logic        half_free_any,
+  output logic        half_free_other,
   output logic [1:0]  half_used,
 
   // Sequencer
@@ -73,13 +74,14 @@ module gme_field_buf #(
   // Half state (ungated clock)
   // ==========================================================================
 
-  assign half_free[0]  = (half_state[0] == HALF_FREE);
-  assign half_free[1]  = (half_state[1] == HALF_FREE);
-  assign half_full[0]  = (half_state[0] == HALF_FULL);
-  assign half_full[1]  = (half_state[1] == HALF_FULL);
-  assign half_used     = ~half_free;
-  assign half_free_any = |half_free;
-  assign full_any      = |half_full;
+  assign half_free[0]    = (half_state[0] == HALF_FREE);
+  assign half_free[1]    = (half_state[1] == HALF_FREE);
+  assign half_full[0]    = (half_state[0] == HALF_FULL);
+  assign half_full[1]    = (half_state[1] == HALF_FULL);
+  assign half_used       = ~half_free;
+  assign half_free_any   = |half_free;
+  assign half_free_other = half_free[~fill_half];
+  assign full_any        = |half_full;
 
   // Writer takes the free half, or the one not written last if both are
   assign choose_half = (&half_free) ? ~fill_half : half_free[1];

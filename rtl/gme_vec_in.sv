@@ -19,6 +19,7 @@ module gme_vec_in (
 
   // Field buffer write port
   input  logic        half_free_any,
+  input  logic        half_free_other,
   output logic        wr_en,
   output logic        wr_first,
   output logic [12:0] wr_index,
@@ -44,6 +45,7 @@ module gme_vec_in (
   logic        discarding;
   logic        last_index;
   logic        in_ends;
+  logic        close_ready;
 
   // ==========================================================================
   // Input register (ungated clock)
@@ -71,11 +73,13 @@ module gme_vec_in (
   end
 
   // Handshake
-  // A beat that ends a field leaves a one-cycle gap, so that the next beat
-  // is accepted only after the writer has settled which half it goes to.
-  assign last_index = (beat_count == LAST_BEAT);
-  assign in_ends    = in_last | (~discarding & last_index);
-  assign ready_core = ~(in_valid & in_ends) & (in_valid | (beat_count != 13'd0) | discarding | half_free_any);
+  // While the input register holds the beat that closes a field, the next
+  // beat is taken only if a half will be free for it once the writer has
+  // closed the field. A completed field needs the other half to be free.
+  assign last_index  = (beat_count == LAST_BEAT);
+  assign in_ends     = in_last | (~discarding & last_index);
+  assign close_ready = discarding ? half_free_any : ~(in_last & last_index) | half_free_other;
+  assign ready_core  = in_valid ? (~in_ends | close_ready) : ((beat_count != 13'd0) | discarding | half_free_any);
   assign vec_tready = ready_core & ~rst_port;
   assign accept     = vec_tvalid & vec_tready;
 

@@ -142,7 +142,7 @@ module douz_gme_smoke_tb;
     if (vec_tvalid && vec_tready && vec_tlast) begin
       last_beat_cycle <= cycle;
     end
-    if (dut.u_seq.fit_start && (fit_start_cycle < 0)) begin
+    if (dut.u_seq.start_fit && (fit_start_cycle < 0)) begin
       fit_start_cycle <= cycle;
     end
   end
@@ -220,6 +220,13 @@ module douz_gme_smoke_tb;
 
   initial begin
     repeat (16) @(posedge clk_cfg);
+
+    // Every root gate is open in reset
+    if ({dut.pipe_gate_en, dut.solver_gate_en, dut.writer_gate_en, dut.result_gate_en} !== 4'b1111) begin
+      $display("gate enables %b in reset, expected all open", {dut.pipe_gate_en, dut.solver_gate_en,
+               dut.writer_gate_en, dut.result_gate_en});
+      errors++;
+    end
     rst_core_n <= 1'b1;
     rst_cfg_n  <= 1'b1;
     repeat (4) @(posedge clk_cfg);
@@ -256,6 +263,13 @@ module douz_gme_smoke_tb;
     join_any
     repeat (8) @(posedge clk_cfg);
 
+    // Every root gate is closed in idle
+    if ({dut.pipe_gate_en, dut.solver_gate_en, dut.writer_gate_en, dut.result_gate_en} !== 4'b0000) begin
+      $display("gate enables %b in idle, expected all closed", {dut.pipe_gate_en, dut.solver_gate_en,
+               dut.writer_gate_en, dut.result_gate_en});
+      errors++;
+    end
+
     cfg_read(12'h008, value);
     if (value[0] != 1'b1) begin
       $display("STATUS %h: FIT_DONE not set", value);
@@ -267,7 +281,7 @@ module douz_gme_smoke_tb;
       errors++;
     end
 
-    $display("fit start %0d cycles after the last vector's acceptance", fit_start_cycle - last_beat_cycle);
+    $display("fit start on edge %0d after the last vector's acceptance edge", fit_start_cycle - last_beat_cycle);
     $display("first result beat after %0d cycles, last after %0d cycles", first_res_cycle - last_beat_cycle,
              last_res_cycle - last_beat_cycle);
     $display("result beats %0d, mismatches %0d", beats_out, mismatches);

@@ -42,6 +42,7 @@ module gme_vec_in (
   logic [38:0] in_word;
   logic        in_last;
   logic [12:0] beat_count;
+  logic        in_field;
   logic        discarding;
   logic        last_index;
   logic        in_ends;
@@ -76,12 +77,11 @@ module gme_vec_in (
   // While the input register holds the beat that closes a field, the next
   // beat is taken only if a half will be free for it once the writer has
   // closed the field. A completed field needs the other half to be free.
-  assign last_index  = (beat_count == LAST_BEAT);
   assign in_ends     = in_last | (~discarding & last_index);
   assign close_ready = discarding ? half_free_any : ~(in_last & last_index) | half_free_other;
-  assign ready_core  = in_valid ? (~in_ends | close_ready) : ((beat_count != 13'd0) | discarding | half_free_any);
-  assign vec_tready = ready_core & ~rst_port;
-  assign accept     = vec_tvalid & vec_tready;
+  assign ready_core  = in_valid ? (~in_ends | close_ready) : (in_field | discarding | half_free_any);
+  assign vec_tready  = ready_core & ~rst_port;
+  assign accept      = vec_tvalid & vec_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -112,7 +112,7 @@ module gme_vec_in (
   // ==========================================================================
 
   assign wr_en       = in_valid & ~discarding;
-  assign wr_first    = wr_en & (beat_count == 13'd0);
+  assign wr_first    = wr_en & ~in_field;
   assign wr_index    = beat_count;
   assign wr_word     = in_word;
   assign wr_commit   = wr_en & in_last & last_index;
@@ -120,22 +120,28 @@ module gme_vec_in (
   assign field_long  = wr_en & ~in_last & last_index;
   assign wr_drop     = field_short | field_long;
 
+  // in_field and last_index decode the beat count one beat ahead, so that
+  // vec_tready leaves a register through little logic.
   always_ff @(posedge clk_writer) begin
     if (rst) begin
       beat_count <= 13'd0;
+      in_field   <= 1'b0;
+      last_index <= 1'b0;
       discarding <= 1'b0;
     end else if (in_valid) begin
       if (discarding) begin
         if (in_last) begin
           discarding <= 1'b0;
         end
-      end else if (in_last) begin
+      end else if (in_last | last_index) begin
         beat_count <= 13'd0;
-      end else if (last_index) begin
-        beat_count <= 13'd0;
-        discarding <= 1'b1;
+        in_field   <= 1'b0;
+        last_index <= 1'b0;
+        discarding <= ~in_last;
       end else begin
         beat_count <= beat_count + 13'd1;
+        in_field   <= 1'b1;
+        last_index <= (beat_count == LAST_BEAT - 13'd1);
       end
     end
   end

@@ -51,7 +51,7 @@ $(SYN_NETLIST): $(RTL_FILES) $(SYN_DIR)/options $(SYN_SDC) constraints/common.sd
 # netlist must pass there, or the proof stops without an answer.
 EQUIV_DIR := $(BUILD)/equiv
 
-$(EQUIV_DIR)/in/net.v: $(EQUIV_SOURCE) scripts/ci/write_netlist.tcl scripts/ci/drop_output.py
+$(EQUIV_DIR)/in/net.v: $(EQUIV_STAGE) scripts/ci/write_netlist.tcl scripts/ci/drop_output.py
 	@mkdir -p $(EQUIV_DIR)/in
 	DEF=$(EQUIV_SOURCE) OUT=$(EQUIV_DIR)/in/full.v $(PNR) -exit scripts/ci/write_netlist.tcl \
 	  > $(EQUIV_DIR)/write_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1; }

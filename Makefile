@@ -25,9 +25,12 @@ SYN_SDC     := constraints/flow.sdc
 PNR_DIR ?= $(BUILD)/pnr
 include flow/flow.mk
 
-# The flow's placed design, which CI checks
+# The flow's placed design, which CI checks. The DEF is written beside the
+# database by the same stage, so rules depend on the database.
+PLACED_ODB   := $(PNR_DIR)/2_place.odb
 PLACED_DEF   := $(PNR_DIR)/2_place.def
 EQUIV_SOURCE := $(PLACED_DEF)
+EQUIV_STAGE  := $(PLACED_ODB)
 
 include tools/tools.mk
 
@@ -35,20 +38,18 @@ include tools/tools.mk
 
 synth: $(SYN_NETLIST)
 
-$(PLACED_DEF): $(PNR_DIR)/2_place.odb
-
 # Constraints that match nothing, unconstrained endpoints, misplaced RAMs and
 # unconnected supply pins on the placed design
-check_placed: $(PNR_DIR)/2_place.odb scripts/ci/placed_checks.tcl
+check_placed: $(PLACED_ODB) scripts/ci/placed_checks.tcl
 	PLACED_ODB=$< $(PNR) -exit scripts/ci/placed_checks.tcl > $(PNR_DIR)/placed_checks.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|placed|Error|     )" $(PNR_DIR)/placed_checks.log; exit $$status
 
 equiv: $(EQUIV_DIR)/pass
 
-early: $(PLACED_DEF)
+early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-vt: $(PLACED_DEF)
+vt: $(PLACED_ODB)
 	python3 scripts/ci/vt_share.py $(PLACED_DEF) --output $(PNR_DIR)/vt.txt
 
 ci:

@@ -556,7 +556,7 @@ module douz_gme #(
   // accumulate of lane 0 comes exactly LAT_ACC cycles after its vector's
   // RAM address cycle.
   property p_acc_latency;
-    @(posedge clk_core) disable iff (rst_core)
+    @(posedge clk_core) disable iff (rst_core !== 1'b0)
       acc_strobe[0] |-> $past(read_issue, LAT_ACC);
   endproperty
 

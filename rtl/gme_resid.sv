@@ -251,7 +251,7 @@ module gme_resid #(
 
   // A vector may enter the lanes only after the previous one's last phase
   if (K > 1) begin : g_interval
-    assert property (@(posedge clk) disable iff (rst) !(weight_valid_p14 && (weight_phase_p15[K-2:0] != '0)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(weight_valid_p14 && (weight_phase_p15[K-2:0] != '0)));
   end
 
   assign map_valid = map_valid_p15;

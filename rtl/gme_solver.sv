@@ -689,7 +689,7 @@ module gme_solver (
   // ==========================================================================
   // The sequencer starts an operation only while the solver is idle.
   property start_when_idle;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     op_start |-> (state == S_IDLE);
   endproperty
 
@@ -697,7 +697,7 @@ module gme_solver (
 
   // A word is never read in the cycle that writes it.
   property no_read_of_written_word;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     (write_valid && (read_tag != TAG_NONE)) |-> !((write_row == read_row) && (write_column == read_column));
   endproperty
 

@@ -135,7 +135,7 @@ module gme_solver_divider (
   // The factor of an elimination step never exceeds 2^30, because the pivot
   // has the largest magnitude in its column.
   property factor_in_range;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     (finish && (mode_q == ELIMINATE)) |-> (bits[47:31] == 17'd0) && (bits[30:0] <= 31'h4000_0000);
   endproperty
 

@@ -8,9 +8,14 @@ design  = "design.json"
 # second clk_core edge
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The layout stage under judgement; -D stage=2_place runs the logic checks on
+# the placed design while the routed one is being built
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/syn/douz_gme.v"
-def   = "build/pnr/6_final.def"
+def   = "build/pnr/$stage.def"
 gds   = "build/pnr/6_final.gds"
 
 # ----------------------------------------------------------------------------
@@ -23,6 +28,21 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+# The locked budgets give each interface's delays; drivers and loads are the
+# specification's, and the scan ports get their own budget.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 # ----------------------------------------------------------------------------
 # Memories

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Layout stages of douz_gme, from netlist to placement
+# flow.mk  Layout stages of douz_gme, from netlist to GDS
 # ============================================================================
 # Included by the root Makefile, which defines PNR (the layout tool, run as
 # "$(PNR) -exit SCRIPT") through the tools include.
@@ -34,6 +34,15 @@ export LIB_FILES        = $(foreach vt,LVT RVT SLVT, \
                             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 export ADDITIONAL_LIBS  = $(LIB_DIR)/fakeram7_2048x39.lib \
                           $(LIB_DIR)/fakeram7_256x256.lib
+
+# Fast corner (0.77 V, 0 C) for hold from the clock tree on. The RAMs have one
+# view, which serves both corners.
+export FAST_LIB_FILES   = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT, \
+                            $(wildcard $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_*.lib.gz) \
+                            $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_*.lib.gz) \
+                            $(wildcard $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_*.lib.gz) \
+                            $(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_*.lib.gz) \
+                            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib))
 export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
@@ -78,6 +87,51 @@ export SCAN_EN_FANOUT         = 12
 export PLACE_DENSITY          = 0.62
 export PLACE_SEED             = 1
 export MAX_WIRE_LENGTH        = 150
+
+# ----------------------------------------------------------------------------
+# Register copies
+# ----------------------------------------------------------------------------
+# The parameter, reciprocal and weight registers broadcast to the projection,
+# the residual and every lane, and are copied on the placed database.
+export CLONE_REGISTERS        = u_solver.param* u_solver.recip_t2* u_resid.weight_p14* \
+                                u_resid.weight_p15* u_resid.weight_phase_p15*
+export CLONE_MIN_FANOUT       = 64
+export CLONE_SLACK            = 30
+export CLONE_FANOUT           = 16
+export CLONE_MAX_COPIES       = 12
+export CLONE_PULL             = 0.3
+export CLONE_INVERTER         = INVx3_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+export CLOCK_LAYER            = M5
+export CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SINK_SLEW      = 55
+export CTS_MAX_SKEW           = 25
+export CLOCK_GATES            = u_gate_pipe.u_icg u_gate_solver.u_icg u_gate_writer.u_icg \
+                                u_gate_result.u_icg
+export GATE_ENABLES           = u_seq.pipe_gate_en u_seq.solver_gate_en u_vec_in.writer_gate_en \
+                                u_seq.result_gate_en
+export BALANCE_CLOCK          = clk_cfg
+export BALANCE_REFERENCE      = clk_core
+export BALANCE_BUFFER         = BUFx2_ASAP7_75t_L
+export BALANCE_TOLERANCE      = 9
+export SETUP_MARGIN           = 10
+export HOLD_MARGIN            = 12
+
+# ----------------------------------------------------------------------------
+# Routing, fill and GDS
+# ----------------------------------------------------------------------------
+export MIN_CLOCK_LAYER        = M4
+export ROUTING_ADJUSTMENT     = 0.25
+# Each flavour's rows gaps take that flavour's fill, for its implant layer
+export FILL_CELLS             = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 \
+                                  DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH           = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS               = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -125,11 +179,47 @@ $(PNR_DIR)/reports/2_place_timing.rpt: $(PNR_DIR)/2_place.odb $(REPORT_SDC) $(FL
 	$(call PNR_STAGE,report_timing,2_place_timing)
 	grep -E "^(wns|tns)" $@
 
-.PHONY: floorplan scan global_place place check_layout check_layout_broken layout_image ir_estimate
+$(PNR_DIR)/3_1_clone.odb: $(PNR_DIR)/2_place.odb $(FLOW_DIR)/clone_registers.tcl
+	$(call PNR_STAGE,clone_registers,3_1_clone)
+
+$(PNR_DIR)/3_2_cts.odb: $(PNR_DIR)/3_1_clone.odb $(FLOW_DIR)/cts.tcl
+	$(call PNR_STAGE,cts,3_2_cts)
+
+$(PNR_DIR)/4_1_global_route.odb: $(PNR_DIR)/3_2_cts.odb $(FLOW_DIR)/global_route.tcl
+	$(call PNR_STAGE,global_route,4_1_global_route)
+
+$(PNR_DIR)/4_2_route.odb: $(PNR_DIR)/4_1_global_route.odb $(FLOW_DIR)/detail_route.tcl
+	$(call PNR_STAGE,detail_route,4_2_route)
+
+# The final stage takes the routed database, or the ECO's where one is made
+FINAL_SOURCE ?= 4_2_route
+export FINAL_SOURCE
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/$(FINAL_SOURCE).odb $(FLOW_DIR)/final.tcl
+	$(call PNR_STAGE,final,6_final)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb scripts/layout/def_to_gds.py
+	klayout -zz -r scripts/layout/def_to_gds.py -rd def=$(PNR_DIR)/6_final.def -rd out=$@ \
+	  -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd gds="$(CELL_GDS)" > $(PNR_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+	grep "^def_to_gds" $(PNR_DIR)/logs/6_gds.log
+
+$(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.odb scripts/layout/layout_image.tcl
+	DEF_FILE=$(PNR_DIR)/6_final.def IMAGE_FILE=$(abspath $@) IMAGE_SUPPLY=0 IMAGE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -exit scripts/layout/layout_image.tcl \
+	  > $(PNR_DIR)/logs/6_image.log 2>&1 || { tail -20 $(PNR_DIR)/logs/6_image.log; exit 1; }
+
+.PHONY: clone cts global_route route final floorplan scan global_place place check_layout check_layout_broken layout_image ir_estimate
 floorplan: $(PNR_DIR)/1_2_pdn.odb
 scan: $(PNR_DIR)/1_3_scan.odb
 global_place: $(PNR_DIR)/2_2_stitch.odb
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/reports/2_place_timing.rpt
+clone: $(PNR_DIR)/3_1_clone.odb
+cts: $(PNR_DIR)/3_2_cts.odb
+global_route: $(PNR_DIR)/4_1_global_route.odb
+route: $(PNR_DIR)/4_2_route.odb
+final: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.png
 
 # ----------------------------------------------------------------------------
 # Layout checks and picture

@@ -8,8 +8,20 @@ set stage_start [clock milliseconds]
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty $lib
+# From the clock tree on, stages set both corners: the slow one times setup
+# and the fast one hold.
+if {[info exists ::stage_corners]} {
+    define_corners {*}$::stage_corners
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -29,8 +41,17 @@ proc load_design {{odb ""}} {
         read_db $odb
     }
 
-    read_sdc $::env(SDC_FILE)
+    # Behind the tree, the port budgets count from the registers' mean clock
+    # arrival, which needs the wires' estimate before the constraints.
     source $::env(SET_RC_TCL)
+    set_wire_rc -clock -layer $::env(CLOCK_LAYER)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        estimate_parasitics -placement
+    }
+    read_sdc $::env(SDC_FILE)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_dont_use $::env(DONT_USE_CELLS)
 
     # M8 and M9 carry only the supply mesh, and the kit leaves them without

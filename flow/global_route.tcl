@@ -1,0 +1,49 @@
+# ============================================================================
+# global_route.tcl  Global routes and timing repair on their wires
+# ============================================================================
+
+set stage_corners {slow fast}
+set clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+load_design $::env(RESULTS_DIR)/3_2_cts.odb
+
+# ----------------------------------------------------------------------------
+# Routes
+# ----------------------------------------------------------------------------
+# Signals use M2 to M7. M1 carries only the cells' own pins, and M8 and M9
+# only the supply mesh.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $::env(RESULTS_DIR)/reports/4_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "global_route: before repair"
+report_wns
+report_tns
+report_wns -min
+report_tns -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/reports/4_1_congestion.rpt
+
+estimate_parasitics -global_routing
+puts "global_route: after repair"
+report_clock_skew
+report_wns
+report_tns
+report_wns -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage 4_1_global_route

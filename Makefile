@@ -3,7 +3,7 @@
 # ==============================================================================
 
 DESIGN    := douz_gme
-LANES     ?= 12
+LANES     ?= 8
 THREADS   ?= 4
 BUILD     := build
 FLOW_HOME ?= /opt/orfs/flow

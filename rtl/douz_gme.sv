@@ -3,7 +3,7 @@
 // ============================================================================
 
 module douz_gme #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   // Clocks, resets and test
   input  logic        clk_core,

@@ -40,6 +40,12 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
 name      = "scan_*"
 input_ns  = [0.0, 0.3]
 output_ns = [0.0, 0.3]

@@ -14,7 +14,10 @@ SIGNOFF_CONFIG = "signoff/douz_gme.toml"
 
 # name, command, steps it needs, time-out in seconds
 STEPS = [
-    ("function", ["signoff", "run", SIGNOFF_CONFIG, "--only", "lock,design,bench"], [], 600),
+    ("function", ["signoff", "run", SIGNOFF_CONFIG, "--only", "lock,design,bench,coverage,mutants",
+                  "-j", "8", "--out", "build/ci/function"], [], 1800),
+    ("model", ["python3", "-m", "pytest", "-q", "tests/model"], [], 300),
+    ("cases", ["sh", "-c", "python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases"], [], 300),
     ("synthesis", ["make", "synth"], [], 600),
     ("placement", ["make", "place"], ["synthesis"], 900),
     ("placed", ["make", "check_placed"], ["placement"], 300),

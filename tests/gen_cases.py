@@ -167,6 +167,21 @@ def f_line():
     return sparse_field(707, blocks, params), params
 
 
+def f_warp():
+    """Four left-edge columns under steep perspective: the solved a, e and g saturate.
+
+    The model is the identity between columns 4 and 5, so the field passes the
+    first threshold. Its e and g exceed 4, which needs all 48 bits of the
+    back-substitution operand, and the next pass projects far outside the frame.
+    """
+    slope = -9.0
+    x_line = (gm.block_position(4)[2] + gm.block_position(5)[2]) / 256.0
+    params = (1.0 + 2.0 * slope * x_line, 0.0, -slope * x_line * x_line,
+              0.0, 1.0 + slope * x_line, 0.0, slope, 0.0)
+    blocks = [(column, row) for row in range(gm.ROWS) for column in range(3, 7)]
+    return sparse_field(909, blocks, params), params
+
+
 def gm_identity_real():
     return (1.0, 0.0, 0.0, 0.0, 1.0, 0.0, 0.0, 0.0)
 
@@ -291,6 +306,7 @@ def main():
         "f_four": (f_four, "exactly four inlier blocks in general position"),
         "f_line": (f_line, "twenty inlier blocks on one row, singular system"),
         "f_sat": (f_sat, "zero motion with mv at the 16-bit extremes, both saturations"),
+        "f_warp": (f_warp, "four edge columns under steep perspective, solved model saturates"),
     }
     fields = {}
     truths = {}

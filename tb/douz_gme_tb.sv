@@ -785,6 +785,7 @@ module douz_gme_tb;
 
   task automatic register_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
     logic [31:0] value;
+    if (!mapped(addr)) return;
     case (addr)
       12'h004: if (data[0] && strb[0]) commit_shadow();
       12'h008: if (strb[0]) clear_status_bits(data[4:0]);
@@ -1698,6 +1699,11 @@ module douz_gme_tb;
     fit_field("f_three", "c_one");
     fit_field("f_four", "c_one");
 
+    // a model that saturates, then a pass that projects with it
+    apply_config("c_default");
+    fit_field("f_warp", "c_default");
+    apply_config("c_one");
+
     // an early stop queues behind a held frame and sends an all-zero map
     ready_hold = 1'b1;
     expect_frame("f_pan", "c_one");
@@ -1708,7 +1714,7 @@ module douz_gme_tb;
     expect_frame("f_reject", "c_six");
     send_field_idle("f_reject");
     core_wait(45_000);
-    if (frames_done != 5) fail("a frame left while res_tready was held low");
+    if (frames_done != 6) fail("a frame left while res_tready was held low");
     ready_hold = 1'b0;
     wait_all_frames(20_000);
     core_wait(40);
@@ -2191,8 +2197,85 @@ module douz_gme_tb;
     join
   endtask
 
+  // A second write is offered at once after the first is accepted, with
+  // cfg_bready low, and must wait until the first response has been taken.
+  task automatic write_behind_response(input logic [11:0] first_addr, input logic [31:0] first_data,
+                                       input logic [11:0] second_addr, input logic [31:0] second_data);
+    int guard;
+    bready_stall = 100;
+    cfg_edge();
+    cfg_awaddr <= first_addr;
+    cfg_wdata <= first_data;
+    cfg_wstrb <= 4'hF;
+    cfg_awvalid <= 1'b1;
+    cfg_wvalid <= 1'b1;
+    guard = 0;
+    do begin
+      cfg_edge();
+      guard++;
+    end while (!(s_cfg_awready === 1'b1 && s_cfg_wready === 1'b1) && guard < 64);
+    if (guard >= 64) fail($sformatf("write to %h not accepted", first_addr));
+    cfg_awaddr <= second_addr;
+    cfg_wdata <= second_data;
+    for (int i = 0; i < 12; i++) begin
+      cfg_edge();
+      if (s_cfg_awready !== 1'b0 || s_cfg_wready !== 1'b0) begin
+        fail($sformatf("write to %h accepted while the response to %h waited for cfg_bready", second_addr, first_addr));
+      end
+    end
+    bready_stall = 0;
+    guard = 0;
+    do begin
+      cfg_edge();
+      guard++;
+    end while (!(s_cfg_awready === 1'b1 && s_cfg_wready === 1'b1) && guard < 64);
+    cfg_awvalid <= 1'b0;
+    cfg_wvalid <= 1'b0;
+    if (guard >= 64) fail($sformatf("write to %h not accepted after the pending response", second_addr));
+    guard = 0;
+    while (!(s_cfg_bvalid === 1'b1 && s_cfg_bready === 1'b1) && guard < 256) begin
+      cfg_edge();
+      guard++;
+    end
+  endtask
+
+  // the same for a second read while cfg_rready is low
+  task automatic read_behind_response(input logic [11:0] first_addr, input logic [11:0] second_addr);
+    int guard;
+    rready_stall = 100;
+    cfg_edge();
+    cfg_araddr <= first_addr;
+    cfg_arvalid <= 1'b1;
+    guard = 0;
+    do begin
+      cfg_edge();
+      guard++;
+    end while (s_cfg_arready !== 1'b1 && guard < 64);
+    if (guard >= 64) fail($sformatf("read of %h not accepted", first_addr));
+    cfg_araddr <= second_addr;
+    for (int i = 0; i < 12; i++) begin
+      cfg_edge();
+      if (s_cfg_arready !== 1'b0) begin
+        fail($sformatf("read of %h accepted while the data of %h waited for cfg_rready", second_addr, first_addr));
+      end
+    end
+    rready_stall = 0;
+    guard = 0;
+    do begin
+      cfg_edge();
+      guard++;
+    end while (s_cfg_arready !== 1'b1 && guard < 64);
+    cfg_arvalid <= 1'b0;
+    if (guard >= 64) fail($sformatf("read of %h not accepted after the pending data", second_addr));
+    guard = 0;
+    while (!(s_cfg_rvalid === 1'b1 && s_cfg_rready === 1'b1) && guard < 256) begin
+      cfg_edge();
+      guard++;
+    end
+  endtask
+
   task automatic run_registers();
-    logic [11:0] unmapped [0:13];
+    logic [11:0] unmapped [0:25];
     logic [11:0] address;
     logic [11:0] read_only [0:7];
     watchdog_cycles = 400_000;
@@ -2215,7 +2298,21 @@ module douz_gme_tb;
     unmapped[11] = 12'h110;
     unmapped[12] = 12'h810;
     unmapped[13] = 12'hFFC;
-    for (int i = 0; i < 14; i++) begin
+
+    // unaligned addresses inside the map
+    unmapped[14] = 12'h001;
+    unmapped[15] = 12'h006;
+    unmapped[16] = 12'h009;
+    unmapped[17] = 12'h00E;
+    unmapped[18] = 12'h011;
+    unmapped[19] = 12'h017;
+    unmapped[20] = 12'h021;
+    unmapped[21] = 12'h026;
+    unmapped[22] = 12'h037;
+    unmapped[23] = 12'h042;
+    unmapped[24] = 12'h063;
+    unmapped[25] = 12'h08D;
+    for (int i = 0; i < 26; i++) begin
       axi_write(unmapped[i], random_word(), 4'hF);
       axi_read(unmapped[i]);
     end
@@ -2234,6 +2331,13 @@ module douz_gme_tb;
       axi_write(read_only[i], random_word(), 4'hF);
       axi_read(read_only[i]);
     end
+
+    // a second request while the first response is held
+    write_behind_response(12'h014, 32'h0000_0021, 12'h024, 32'h0000_0BCD);
+    write_behind_response(12'h00C, 32'h0000_0000, 12'h0A4, 32'h0000_0003);
+    read_behind_response(12'h024, 12'h014);
+    read_behind_response(12'h0A8, 12'h000);
+    read_all_registers();
 
     // byte strobes and random values on the RW registers
     bready_stall = 30;

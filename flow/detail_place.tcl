@@ -8,6 +8,10 @@ load_design $::env(RESULTS_DIR)/2_2_stitch.odb
 # ----------------------------------------------------------------------------
 # Repair and legalize
 # ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, so that no port meets logic
+# directly
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement

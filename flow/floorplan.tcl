@@ -47,7 +47,7 @@ set field_width [dbu [$field_master getWidth]]
 set field_height [dbu [$field_master getHeight]]
 set weight_width [dbu [$weight_master getWidth]]
 set weight_height [dbu [$weight_master getHeight]]
-set row_width [expr {4 * (2 * $field_width + $::env(FIELD_CHANNEL))}]
+set row_width [expr {4 * (2 * $field_width + $::env(FIELD_CHANNEL)) + 3 * $::env(RAM_PAIR_GAP)}]
 
 set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT_WIDTH))}]
@@ -122,6 +122,8 @@ if {$x < $core_x0 + $::env(WEIGHT_GAP) - $site_width} {
     error "floorplan: the field RAM row does not fit west of the weight RAM"
 }
 
+# Neighbouring pairs keep RAM_PAIR_GAP apart: the RAMs' M4 obstructions reach
+# their edges, and abutted they break M4 spacing.
 set placed {}
 for {set bank 0} {$bank < 4} {incr bank} {
     set near [lindex $field_rams $bank]
@@ -131,7 +133,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
     place_macro -macro_name [$near getName] -location [list $x $ram_y] -orientation MY -exact
     set x [snap_up [expr {$x + $field_width + $::env(FIELD_CHANNEL)}] $site_width $core_x0]
     place_macro -macro_name [$far getName] -location [list $x $ram_y] -orientation R0 -exact
-    set x [snap_up [expr {$x + $field_width}] $site_width $core_x0]
+    set x [snap_up [expr {$x + $field_width + $::env(RAM_PAIR_GAP)}] $site_width $core_x0]
     lappend placed $near $far
 }
 

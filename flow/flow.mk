@@ -55,6 +55,10 @@ export CORE_UTILIZATION       = 52
 export CORE_ASPECT_WIDTH      = 1.3
 export CORE_MARGIN            = 2.16
 export FIELD_CHANNEL          = 12.0
+export RAM_PAIR_GAP           = 0.216
+export CHANNEL_MOUTH_MARGIN   = 4.0
+export CHANNEL_MOUTH_DEPTH    = 10.0
+export CHANNEL_MOUTH_DENSITY  = 50
 export WEIGHT_GAP             = 20.0
 export MACRO_ROWS_HALO_X      = 1.08
 export MACRO_ROWS_HALO_Y      = 2.16
@@ -84,7 +88,7 @@ export SCAN_EN_LEAF_CELL      = BUFx4_ASAP7_75t_L
 export SCAN_EN_LEAF_FANOUT    = 24
 export SCAN_EN_CELL           = BUFx8_ASAP7_75t_L
 export SCAN_EN_FANOUT         = 12
-export PLACE_DENSITY          = 0.62
+export PLACE_DENSITY          = 0.55
 export PLACE_SEED             = 1
 export MAX_WIRE_LENGTH        = 150
 
@@ -120,12 +124,15 @@ export BALANCE_BUFFER         = BUFx2_ASAP7_75t_L
 export BALANCE_TOLERANCE      = 9
 export SETUP_MARGIN           = 10
 export HOLD_MARGIN            = 12
+export ECO_SETUP_MARGIN       = 5
+export ECO_HOLD_MARGIN        = 8
 
 # ----------------------------------------------------------------------------
 # Routing, fill and GDS
 # ----------------------------------------------------------------------------
 export MIN_CLOCK_LAYER        = M4
 export ROUTING_ADJUSTMENT     = 0.25
+export ROUTING_ROUNDS         = 100
 # Each flavour's rows gaps take that flavour's fill, for its implant layer
 export FILL_CELLS             = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 \
                                   DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
@@ -191,7 +198,12 @@ $(PNR_DIR)/4_1_global_route.odb: $(PNR_DIR)/3_2_cts.odb $(FLOW_DIR)/global_route
 $(PNR_DIR)/4_2_route.odb: $(PNR_DIR)/4_1_global_route.odb $(FLOW_DIR)/detail_route.tcl
 	$(call PNR_STAGE,detail_route,4_2_route)
 
-# The final stage takes the routed database, or the ECO's where one is made
+# Timing repair on the routed database with extracted wires, for the last
+# misses that sign-off finds. The final stage takes the ECO's database with
+# FINAL_SOURCE = 5_eco.
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/4_2_route.odb $(FLOW_DIR)/eco.tcl
+	$(call PNR_STAGE,eco,5_eco)
+
 FINAL_SOURCE ?= 4_2_route
 export FINAL_SOURCE
 
@@ -210,7 +222,7 @@ $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.odb scripts/layout/layout_image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -exit scripts/layout/layout_image.tcl \
 	  > $(PNR_DIR)/logs/6_image.log 2>&1 || { tail -20 $(PNR_DIR)/logs/6_image.log; exit 1; }
 
-.PHONY: clone cts global_route route final floorplan scan global_place place check_layout check_layout_broken layout_image ir_estimate
+.PHONY: clone cts global_route route eco final floorplan scan global_place place check_layout check_layout_broken layout_image ir_estimate
 floorplan: $(PNR_DIR)/1_2_pdn.odb
 scan: $(PNR_DIR)/1_3_scan.odb
 global_place: $(PNR_DIR)/2_2_stitch.odb
@@ -219,6 +231,7 @@ clone: $(PNR_DIR)/3_1_clone.odb
 cts: $(PNR_DIR)/3_2_cts.odb
 global_route: $(PNR_DIR)/4_1_global_route.odb
 route: $(PNR_DIR)/4_2_route.odb
+eco: $(PNR_DIR)/5_eco.odb
 final: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.png
 
 # ----------------------------------------------------------------------------

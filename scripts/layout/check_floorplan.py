@@ -219,6 +219,7 @@ def check_macros(report, layout, masters, settings, core):
             problems.append(f"{name} top at {boxes[name][3]:.3f}, core top at {core[3]:.3f}")
 
     channel_target = float(settings["FIELD_CHANNEL"])
+    gap_target = float(settings.get("RAM_PAIR_GAP", 0.0))
     row = sorted(field, key=lambda name: boxes[name][0])
     for bank in range(4):
         near, far = row[2 * bank], row[2 * bank + 1]
@@ -233,8 +234,9 @@ def check_macros(report, layout, masters, settings, core):
             problems.append(f"channel of pair {bank} is {channel:.3f} um, target {channel_target}")
         if bank:
             gap = boxes[near][0] - boxes[row[2 * bank - 1]][2]
-            if not 0 <= gap < 0.1:
-                problems.append(f"pair {bank} stands {gap:.3f} um from pair {bank - 1}")
+            if not gap_target <= gap < gap_target + 0.1:
+                problems.append(f"pair {bank} stands {gap:.3f} um from pair {bank - 1}, "
+                                f"target {gap_target}")
 
     name = weight[0]
     if DEF_ORIENT.get(layout["components"][name]["orient"]) != "R0":

@@ -56,9 +56,9 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # ----------------------------------------------------------------------------
 # RAM clocks
 # ----------------------------------------------------------------------------
-# A RAM gets a leaf buffer of its own beside its clock pin, a copy of the
-# driver of the nearest register leaf of its old clock and fed from the same
-# net, so that it is clocked with the registers. Leaves are found from the old
+# A RAM gets a leaf buffer of its own, a copy of the driver of the nearest
+# register leaf of its old clock and fed from the same net, so that it is
+# clocked with the registers. Leaves are found from the old
 # net through the tree's buffers and inverters, never through a clock gate.
 proc tree_leaves {net} {
     set leaves {}
@@ -111,9 +111,11 @@ foreach item $ram_pins {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    set ram_box [[$pin getInst] getBBox]
-    set x [expr {$pin_x < [$ram_box xCenter] ? $pin_x - [um 2] : $pin_x + [um 1]}]
-    $buffer setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - [um 2])}]
+    # Halfway, so that neither the leaf's input net nor the buffer's output
+    # carries the whole way
+    set at [$best getBBox]
+    $buffer setLocation [expr {([$at xCenter] + $pin_x) / 2}] \
+        [expr {min(([$at yCenter] + $pin_y) / 2, [[$block getCoreArea] yMax] - [um 2])}]
     $buffer setPlacementStatus PLACED
     puts [format "cts: %s on %s, a copy of %s %.1f um away" [[$pin getInst] getName] $name \
         [$best getName] [dbu $near]]
@@ -123,19 +125,30 @@ foreach item $ram_pins {
 # ----------------------------------------------------------------------------
 # Gate enables
 # ----------------------------------------------------------------------------
-# Each enable register goes on the net that clocks its gate and stands beside
-# the gate, with the inverter that drives the gate's enable.
+# Each enable register is clocked from the net that clocks its gate, through
+# one buffer, and stands beside the gate with the inverter that drives the
+# gate's enable. The writer's enable register samples vec_tvalid, and without
+# the buffer it would be clocked 45 ps ahead of the registers' mean, beyond
+# the 5% that port registers may stray from it.
 proc move_beside {inst anchor} {
     set box [$anchor getBBox]
     $inst setLocation [$box xMax] [$box yMin]
     $inst setPlacementStatus PLACED
 }
 
+set enable_buffer [$db findMaster [lindex $::env(CTS_BUFFERS) 0]]
 foreach pair $enable_registers {
     lassign $pair gate register
     set clock_net [[$gate findITerm CLK] getNet]
-    [$register findITerm CLK] connect $clock_net
-    move_beside $register $gate
+    set name "clkbuf_[string map {. _} [lindex [split [string map {\\ {}} [$register getName]] $] 0]]"
+    set buffer [odb::dbInst_create $block $enable_buffer $name]
+    [$buffer findITerm A] connect $clock_net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$register findITerm CLK] connect $net
+    move_beside $buffer $gate
+    move_beside $register $buffer
     set enable_driver [[[$gate findITerm ENA] getNet] getFirstOutput]
     if {$enable_driver ne "NULL" && [$enable_driver getInst] ne $register} {
         move_beside [$enable_driver getInst] $register

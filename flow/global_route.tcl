@@ -16,7 +16,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(ROUTING_ADJUSTMENT)
-global_route -congestion_report_file $::env(RESULTS_DIR)/reports/4_1_congestion.rpt -verbose
+# The router's early end can stop with a few tracks over: it runs its
+# full count of rounds instead.
+global_route -congestion_iterations $::env(ROUTING_ROUNDS) -verbose \
+    -congestion_report_file $::env(RESULTS_DIR)/reports/4_1_congestion.rpt
 
 estimate_parasitics -global_routing
 puts "global_route: before repair"

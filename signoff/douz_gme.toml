@@ -64,6 +64,25 @@ name  = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# Beat bits above the block type, the upper register half and its strobes
+# carry nothing that the block defines, so they are read by no register.
+[[allow]]
+what   = "unread_input"
+names  = [
+          "vec_tdata[42]", "vec_tdata[43]", "vec_tdata[44]", "vec_tdata[45]", "vec_tdata[46]",
+          "vec_tdata[47]", "vec_tdata[48]", "vec_tdata[49]", "vec_tdata[50]", "vec_tdata[51]",
+          "vec_tdata[52]", "vec_tdata[53]", "vec_tdata[54]", "vec_tdata[55]", "vec_tdata[56]",
+          "vec_tdata[57]", "vec_tdata[58]", "vec_tdata[59]", "vec_tdata[60]", "vec_tdata[61]",
+          "vec_tdata[62]", "vec_tdata[63]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]",
+          "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]",
+          "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[2]", "cfg_wstrb[3]",
+]
+reason = "reserved bits of the vector beat and of the 32-bit register write, with no function in the specification"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -18,7 +18,8 @@ motion vectors of the encoder's motion search. It fits an eight-parameter
 projective model to the 8,160 vectors of the 120 x 68 grid of 32 x 32 blocks by
 iteratively reweighted least squares, and sends the model and an 8-bit weight
 per block to the warp engine. The block is one flat ASAP7 macro, ``douz_gme``,
-with a 1.125 GHz core clock, about 50,000 placed cells and nine SRAM macros.
+with a 1.125 GHz core clock, about 64,000 cells at 8 lanes (50,000 planned) and
+nine SRAM macros.
 
 A field arrives on the vector stream as one beat per block in raster order and
 is stored in a free half of a ping-pong field buffer. The beat's position in the
@@ -63,8 +64,24 @@ The lane count ``LANES`` sets the size of the block. The 23 sums need 23 of the
 ``LANES`` x K accumulator slots, where K is the issue interval in cycles, so
 K = 2 at 12 lanes and K = 3 at 8 lanes. Between 9 and 11 lanes K would still be
 3, and the extra multipliers would do no work, so ``LANES`` takes only the values
-12 (default) and 8. It is fixed after the first synthesis at whichever value
-comes nearer 50,000 placed cells.
+8 and 12. The rule was to synthesize at both values and keep the one nearer
+50,000 placed cells. The synthesis results are given in the following table
+(run r01).
+
+=============================  ==========  ==========
+Figure                         LANES = 12  LANES = 8
+=============================  ==========  ==========
+Cells after synthesis          68,467      63,992
+Six-pass fit, workload         107,222     156,182
+Pass, workload                 17,698      25,858
+=============================  ==========  ==========
+
+``LANES`` is therefore 8 and K is 3, which is the default of the top level.
+Both counts are well above the planned 50,000 cells. The solver's 8 x 9 matrix
+of 48-bit words is 3,456 flops, each with an enable multiplexer, which comes to
+about 21,500 cells, and the datapath takes about 34,000 cells at 8 lanes. The
+outline is sized from the synthesized area (section 9.1), and the fit still
+meets its latency limit at 8 lanes (section 5.2).
 
 Arithmetic
 ==========
@@ -262,42 +279,50 @@ product is added into its accumulator. It is fixed, and the accumulate of the
 last phase follows K - 1 cycles later. The specification's requirements bound
 the field read to the accumulator update to 40 cycles, so
 ``LAT_ACC`` + K - 1 is at most 40, which gives at most 39 cycles at 12 lanes
-and 38 at 8 lanes. An assertion inside the design checks that every phase-0
-accumulate of lane 0 happens exactly ``LAT_ACC`` cycles after its vector's
-address cycle.
+and 38 at 8 lanes.
+
+As built, ``LAT_ACC`` is 17 cycles. With the address in cycle A, the RAM
+output is captured in the field read register at the end of cycle A + 1, so
+rd_valid_p00 is high in cycle A + 2 and stage pNN holds the vector in cycle
+A + 2 + NN. The phase-0 accumulate is in cycle A + 17 and the phase K - 1
+accumulate in cycle A + 16 + K (A + 19 at 8 lanes), 21 cycles under the bound.
+An assertion inside the design checks that every phase-0 accumulate of lane 0
+happens exactly ``LAT_ACC`` cycles after its vector's address cycle.
 
 Stage plan
 ----------
 
 Every pipeline register carries its stage in its name, with the suffix ``_p``
-and two digits. Stage p00 is the field read register, loaded in the cycle after
-the RAM is addressed. The planned division into stages is given in the
-following table. The final table is taken from the datapath's synthesis.
+and two digits. Stage p00 is the field read register. The division into stages
+as built is given in the following table. Each unit names its stages in
+localparams, so that the table can be checked against the RTL.
 
 ========  ==============  ==========================================================================================
 Stage     Unit            Work
 ========  ==============  ==========================================================================================
-address   gme_field_buf   bank select and address of vector n, one vector every K cycles
+address   gme_field_buf   address of vector n in its bank, one vector every K cycles
+(A + 1)   gme_field_buf   RAM read, bank select registered with the column and row
 p00       gme_field_buf   field read register with the stored word, column and row
-p01       gme_project     x_i, y_i, u_i, v_i, denominator dn narrowed to dq, floor compare
-p02-p09   gme_recip       23 quotient bits of r, three per stage, with nx and ny formed alongside in gme_project
-p10       gme_resid       nxq r and nyq r, rounded and saturated to px and py
-p11       gme_resid       residuals ex and ey
-p12       gme_resid       squared norm s
-p13       gme_resid       s R and ratio, monomial squares in gme_monomial
-p14       gme_resid       weight w and rejection, monomial products in gme_monomial
-p15       gme_lane        map byte and inlier count in gme_resid, low part of w m
-p16       gme_lane        high part of w m and 48-bit accumulate of phase 0
+p01       gme_project     x_i and y_i, targets u_i and v_i, type and texture rejection, denominator dn narrowed to dq
+p02       gme_recip       denominator floor flag, quotient bits 22 to 20 of r
+p03-p08   gme_recip       three restoring quotient bits per stage, bits 19 to 2
+p09       gme_recip       quotient bits 1 and 0, with the numerators nxq and nyq formed in gme_project
+p10       gme_resid       projection products nxq r and nyq r, each split at bit 12 of r
+p11       gme_resid       sum of the partial products, rounding and saturation to px and py, residual magnitudes
+p12       gme_resid       squared norm before its rounding
+p13       gme_resid       threshold test and ratio, with the squares x_i^2, x_i y_i, y_i^2 and Q in gme_monomial
+p14       gme_resid       Tukey weight and rejection, with the remaining monomial products and rounding in gme_monomial
+p15       gme_lane        phase multiplexer and low part of w m, with the map byte and inlier count in gme_resid
+p16       gme_lane        high part of w m and 48-bit accumulate
 ========  ==============  ==========================================================================================
 
-The plan gives a ``LAT_ACC`` of 17 cycles, 22 under the bound at 12 lanes, so
-stages can still be added where a stage does not meet the period. The
-monomials are formed in parallel in ``gme_monomial`` and meet the weight at
-p15. The lane product is split so that the 48-bit accumulate adds the high part
+The reciprocal starts its division with the remainder 2^17, because bits 40 to
+23 of 2^40 / dq are zero for every denominator at or above the floor. The lane
+product is split so that the single-cycle 48-bit accumulate adds the high part
 of w m and the rounded low part exactly. Every stage between p00 and the
 accumulators holds close to a full period of logic, and the worst paths of all
-stages must lie within 130 ps of each other at the slow corner. A value that only waits for alignment may ride in a short stage, but
-each stage's worst path is real logic.
+stages must lie within 130 ps of each other at the slow corner. A value that
+only waits for alignment rides in a stage beside real logic.
 
 The parameter registers (``param_a`` to ``param_h``) fan out to every
 projection multiplier, and the weight to every lane. They are written once in
@@ -358,42 +383,59 @@ sign is applied.
 
 The new model is param[i] = sat(rnd(x[i], 10), 24), with status 0.
 
-Cycle budget
+Implementation
+--------------
+
+The solver is sequential and data independent. The matrix and the right side
+are a register file of 8 x 9 words of 48 bits (``gme_solver_matrix``) with one
+read port and one write port, and rows are exchanged through a table of row
+indices, never moved. Every division (R, the elimination factors and the back
+substitution quotients) runs on one shared restoring divider
+(``gme_solver_divider``) that forms two quotient bits a cycle. Every product
+runs on one 48 x 17 digit-serial multiplier (``gme_solver_multiplier``) that
+takes the operand 16 bits a cycle, so an elimination product (a 32-bit factor)
+takes 2 cycles and a back substitution product (a 48-bit operand) takes 3. The
+rounding constant enters with the first digit. The matrix load reads each sum
+slot for two cycles through sum_sel and writes the sum to its plain entries in
+the first and negated in the second. Slot 23 supplies the zero entries.
+
+Cycle counts
 ------------
 
-The operations of one RECIP and one SOLVE are counted in the following table.
+The cycle count of every operation, and of each point at which SOLVE can stop,
+is fixed, so that the firmware's pass schedule is cycle exact. The counts as
+built are given in the following table. They run from the cycle in which
+op_start is high (cycle 0) to the cycle in which op_done is high, and the
+solver's unit testbench checks each of them. The sequencer adds one cycle of
+hand-over to each operation, because it registers op_start.
 
-====================  ======================  ==============================================
-Step                  Operations              Work per operation
-====================  ======================  ==============================================
-RECIP                 1 division              33 quotient bits
-Load                  23 sum reads            one sum per cycle through sum_sel
-Pivot search          36 compares             48-bit magnitudes
-Elimination factors   28 divisions            31 quotient bits, f at most 2^30 in magnitude
-Elimination updates   168 multiply-subtracts  32 x 48 product, rounding, 48-bit saturation
-Back products         28 multiply-subtracts   48 x 48 product, rounding, 48-bit saturation
-Back divisions        8 divisions             48 quotient bits, magnitude clamped
-Output                8 roundings             Q18.30 to Q3.20 with saturation
-====================  ======================  ==============================================
+==================================  ===============  =================
+Operation                           Solver cycles    Seen from gme_seq
+==================================  ===============  =================
+RECIP                               21               22
+IDENTITY                            2                3
+SOLVE, success                      1,334            1,335
+SOLVE, stop at the inlier check     2                3
+SOLVE, stop at pivot k = 0          61               62
+SOLVE, stop at pivot k = 1          313              314
+SOLVE, stop at pivot k = 2          518              519
+SOLVE, stop at pivot k = 3          680              681
+SOLVE, stop at pivot k = 4          803              804
+SOLVE, stop at pivot k = 5          891              892
+SOLVE, stop at pivot k = 6          948              949
+SOLVE, stop at pivot k = 7          978              979
+==================================  ===============  =================
 
-RECIP and SOLVE together must take at most 2,500 clk_core cycles at 12 lanes
-and 3,400 at 8 lanes (section 5.2). The count of every operation is independent
-of the data, so that the firmware's pass schedule is cycle exact. A SOLVE that
-stops early takes its own fixed count. With one divider that yields one
-quotient bit per cycle, the 1,285 quotient bits take 1,285 cycles, and a
-multiplier that retires one multiply-subtract every four cycles takes 784,
-about 2,150 cycles in all. The exact counts are given by the solver's RTL and
-entered in the following table.
+The matrix load ends in cycle 50. Elimination step j (0 to 6) then takes
+L_j = (11 - j) + (7 - j)(18 + 2(8 - j)) + 4 cycles for its pivot search, its
+rows and the drain of its last writes, and step 7 takes 4. A stop at pivot k
+therefore comes in cycle 50 + (L_0 + ... + L_(k-1)) + 11 - k. The back
+substitution of row i takes 34 + 3(7 - i) cycles, 356 in all after the
+elimination ends in cycle 978.
 
-==================================  ===========  ==========
-Operation                           Cycles       Source
-==================================  ===========  ==========
-RECIP                               planned      planned
-IDENTITY                            planned      planned
-SOLVE, success                      planned      planned
-SOLVE, stop at the inlier check     planned      planned
-SOLVE, stop at pivot k              planned      planned
-==================================  ===========  ==========
+RECIP and SOLVE together take 1,357 cycles as seen from the sequencer, well
+within the budget of 2,500 cycles at 12 lanes and 3,400 at 8 lanes. The counts
+do not depend on ``LANES``.
 
 Fits
 ====
@@ -401,21 +443,23 @@ Fits
 Sequencing
 ----------
 
-A fit starts when a half holds a complete field, no fit is running and the
-previous fit's last solve is done. Fields are fitted in their order of arrival.
-At the start the sequencer samples the committed set (PASSES, TEX_MIN and
-THRESH[0] to THRESH[5]) and loads the identity model, so pass 1 of every fit
-starts from a = e = 1. The first threshold must therefore cover the largest
-global motion expected.
+A fit starts when a half holds a complete field and the sequencer is idle.
+Fields are fitted in their order of arrival. At the start the sequencer samples
+the committed set (PASSES, TEX_MIN and THRESH[0] to THRESH[5]) and issues
+IDENTITY, so pass 1 of every fit starts from a = e = 1. The first threshold must
+therefore cover the largest global motion expected. Both happen on the second
+clk_core edge after the edge that accepts the field's last beat, when no fit is
+running. The commit run of the testbench measures this edge.
 
 Pass p of P runs RECIP of THRESH[p-1], reads the field's 8,160 vectors in order
-one every K cycles, and runs SOLVE after the last accumulate. Before the final
-pass reads its first vector, the previous result frame must have left
+one every K cycles, waits for the last accumulate and runs SOLVE. Before the
+final pass reads its first vector, the previous result frame must have left
 completely, because the final pass writes the weight RAM that the frame reads.
 The half is freed when the final pass has read its last vector, or when the fit
-stops early. After the last solve, or after an early stop, the result frame is
-queued behind the previous frame. A fit that stops before its final pass sends
-an all-zero map.
+stops early. After the last solve, or after an early stop, the fit waits until
+the previous frame has left, and then starts its own frame. Only then is the
+sequencer idle again, so the next fit can start. A fit that stops before its
+final pass sends an all-zero map.
 
 Throughput and latency
 ----------------------
@@ -424,26 +468,31 @@ A six-pass fit must finish within 150 us of its field's last vector, which is
 168,729 cycles of 0.889 ns. The bound holds for a field whose last vector
 arrives after the previous fit has finished, which at one field per 8.33 ms
 frame is always so. A field that arrives sooner waits, and its latency counts
-from the start of its fit. The cycle budget of a six-pass fit is derived in the
-following table, with a pass taken as 8,160 K cycles plus 40 for the pipeline
-fill.
+from the start of its fit. A pass takes 8,160 K + 1,378 cycles, and the cycle
+count of a six-pass fit is derived in the following table. The totals and the
+pass lengths are those that the testbench's workload measures, from the
+acceptance of a six-pass fit's last vector to the acceptance of its result
+frame's last beat, with res_tready held high.
 
-=====================================  ==============  ==============
-Step                                   12 lanes, K=2   8 lanes, K=3
-=====================================  ==============  ==============
-One pass, 8,160 K + 40                 16,360          24,520
-Six passes                             98,160          147,120
-Six RECIP and SOLVE, 2,500 each        15,000          15,000
-Result frame, 1,025 beats              1,025           1,025
-Total                                  114,185         163,145
-Margin to 168,729                      54,544 (32%)    5,584 (3.3%)
-=====================================  ==============  ==============
+==========================================  ==============  ==============
+Step                                        12 lanes, K=2   8 lanes, K=3
+==========================================  ==============  ==============
+RECIP, seen from the sequencer              22              22
+Field read, 8,160 K                         16,320          24,480
+Read start and pipeline drain               21              21
+SOLVE, seen from the sequencer              1,335           1,335
+One pass                                    17,698          25,858
+Six passes                                  106,188         155,148
+Fit start, IDENTITY and frame start         9               9
+Result frame, 1,025 beats                   1,025           1,025
+Six-pass fit                                107,222         156,182
+Margin to 168,729                           61,507 (36.5%)  12,547 (7.4%)
+==========================================  ==============  ==============
 
-At 8 lanes the six solves may take (168,729 - 147,120 - 1,025) / 6 = 3,430
-cycles each, so the solver is sized for 3,400 in that case. The fit latency
-is measured by the testbench's workload from the acceptance of a six-pass
-fit's last vector to the acceptance of its result frame's last beat, with
-res_tready held high.
+The design runs at 8 lanes (section 1). The 12-lane column is the alternative
+that the top-level parameter still builds. The drain is ``LAT_ACC`` + K + 2
+cycles after the last address, which with the two cycles of read start comes
+to 21 cycles beyond 8,160 K at either lane count.
 
 Memories
 ========
@@ -489,8 +538,7 @@ Root clock gates
 
 Four integrated clock gates (``gme_clock_gate``) stand at the root of the
 clk_core tree. They stop the clock of every large register group when it has no
-work, as given in the following table. The planned assignment is confirmed by
-the control RTL.
+work, as given in the following table.
 
 =============  ===============================================  =====================
 Gate           Registers behind it                              Enabled while
@@ -602,12 +650,12 @@ stream writing the other half.
 In idle the four root gates are closed and every RAM holds ce_in low. What
 remains is the clock root up to the gates, the registers on the ungated clocks
 and the leakage of every cell. The ungated registers are the register file on
-clk_cfg (about 550 flops) and the vector input register, sequencer and crossing
-registers on clk_core (about 450), against about 13,000 flops behind the gates.
-These counts are planned and are replaced by those of the first synthesis.
-SLVT cells, which leak most, are limited to 32% of all cells, and LVT is
-unrestricted. The ratio is measured on the final
-netlist from the idle and full-load windows of the workload.
+clk_cfg (491 scan flops and 4 synchroniser flops in run r03) and the vector
+input register, sequencer, half states and crossing registers on clk_core
+(about 450, an estimate), against about 8,600 of the 9,063 clk_core scan flops
+behind the gates. SLVT cells, which leak most, are limited to 32% of all
+cells, and LVT is unrestricted. The ratio is measured on the final netlist from
+the idle and full-load windows of the workload.
 
 Floorplan
 =========
@@ -616,20 +664,29 @@ Outline
 -------
 
 The outline is a rectangle 1.3 times as wide as it is tall, sized for 52%
-utilisation (cells and macros over the core). The planned figures are derived in
-the following table and are recomputed from the first synthesis.
+utilisation (cells and macros over the core). The floorplan script takes the
+cell and macro area from the netlist, derives the core from it and then adjusts
+the row count, so that the tops of the field RAMs, flush with the north core
+edge, put their pins on M4 tracks. The core is surrounded by a 2.16 um margin.
+The planned figures and those of the synthesized 8-lane netlist are derived in
+the following table.
 
-===============================================  ================
-Item                                             Area or size
-===============================================  ================
-standard cells, 50,000 at a mean of 0.16 um2     8,000 um2
-eight fakeram7_2048x39, 20.33 x 166.6 um         27,096 um2
-one fakeram7_256x256, 33.25 x 84.0 um            2,793 um2
-cells and macros                                 37,889 um2
-core at 52%                                      72,863 um2
-outline at 1.3:1                                 308 x 237 um
-utilisation of that outline                      51.9%
-===============================================  ================
+=============================  ======================  ======================
+Item                           Plan                    As built (run r03)
+=============================  ======================  ======================
+standard cells                 50,000, 8,000 um2       63,992, 8,910 um2
+eight fakeram7_2048x39         27,096 um2              27,096 um2
+one fakeram7_256x256           2,793 um2               2,793 um2
+cells and macros               37,889 um2              38,799 um2
+core area                      72,863 um2              74,931 um2
+core                           308 x 237 um            311.472 x 240.570 um
+die                            core and margin         315.792 x 244.890 um
+utilisation at the floorplan   51.9%                   51.8%
+=============================  ======================  ======================
+
+Each field RAM is 20.33 x 166.6 um and the weight RAM 33.25 x 84.0 um. After
+the clock tree, the register copies and timing repair, run r03 reports
+40,949 um2 of cells and macros, 55% of the core.
 
 Placement
 ---------
@@ -642,13 +699,13 @@ Object                  Placement
 ======================  ============================================================
 field RAMs              one row flush with the north core edge in four pairs, bank k
                         of half 0 at MY and bank k of half 1 at R0, pins facing a
-                        channel of about 12 um, from about x = 45 um to x = 256 um
-                        (210.6 um)
+                        channel of 12.0 um, 0.22 um between pairs
 
 field read registers    in the channels, at the height of the read-data pins (the
                         lowest 68 um of each macro)
 
-weight RAM              flush with the north-east corner, R0, pins facing west
+weight RAM              flush with the north-east corner, R0, pins facing west,
+                        20 um east of the field RAM row
 
 vector input            west end, beside its pins
 
@@ -661,6 +718,24 @@ lanes and solver        east end, south of the weight RAM
 result stream           east end, beside its pins on the east edge
 ======================  ============================================================
 
+The macros are placed by the floorplan script at the positions given in the
+following table (lower-left corner in um from the die origin, run r03). The
+field RAM row spans x = 49.0 um to 260.5 um (211.4 um).
+
+=======================  ===========  ========  ========
+RAM                      Orientation  x         y
+=======================  ===========  ========  ========
+bank 0, half 0           MY           49.032    76.128
+bank 0, half 1           R0           81.378    76.128
+bank 1, half 0           MY           101.952   76.128
+bank 1, half 1           R0           134.298   76.128
+bank 2, half 0           MY           154.872   76.128
+bank 2, half 1           R0           187.218   76.128
+bank 3, half 0           MY           207.792   76.128
+bank 3, half 1           R0           240.138   76.128
+weight RAM               R0           280.368   158.688
+=======================  ===========  ========  ========
+
 The RAMs are 166.6 um tall and their read data leaves from the lowest 68 um, so
 the field read registers stand in the channels beside those pins. The read
 stage has the period less the RAM's 218 ps clock-to-output with 10% derate
@@ -671,27 +746,49 @@ figure rests on the RAM's typical-only view and is an estimate.
 Pins
 ----
 
-Each interface has its own edge, and the pin counts per edge are given in the
-following table. Signals use M1 to M7.
+Each interface has its own edge, and the pins are placed as given in the
+following table. Signals use M2 to M7.
 
-======  =====  ==================================================  ============
-Edge    Pins   Interfaces                                          Edge per pin
-======  =====  ==================================================  ============
-west    174    vector stream (67), AXI4-Lite and interrupt (107)   1.36 um
-east    67     result stream                                       3.54 um
-south   38     clocks (2), resets (2), test_mode, scan (33)        8.11 um
-======  =====  ==================================================  ============
+======  =====  =====  ==================================================  ==============================
+Edge    Pins   Layer  Interfaces                                          Region (run r03)
+======  =====  =====  ==================================================  ==============================
+west    174    M4     vector stream (67)                                  upper 45% of the core height
+west           M4     AXI4-Lite and interrupt (107)                       lower 55% of the core height
+east    67     M4     result stream                                       south of the weight RAM
+south   38     M5     clocks (2), resets (2), test_mode, scan (33)        whole core width
+======  =====  =====  ==================================================  ==============================
+
+In run r03 the vector stream pins lie between y = 134.5 and 239.7 um, the
+AXI4-Lite pins between y = 5.1 and 134.2 um, and the result stream pins between
+y = 121.4 and 155.7 um.
 
 Power grid
 ----------
 
 M8 and M9 carry only the power mesh, and the supply pins of the block are on
-M9. The static IR drop must be at most 3% of the supply on each rail (21 mV at
-the 0.70 V of the typical corner at which it is analysed), at the workload's
-power with 5 mW added for each field RAM and 8 mW for the weight RAM (48 mW for
-the nine). The SoC feeds the block through bumps, modelled as feed points on
-M9 at a pitch of 50 um per rail, about 24 per rail over the outline. The pitch
-is confirmed by the layout.
+M9. The grid is built from the straps in the following table.
+
+=====  ===========  ========  =================================================
+Layer  Width        Pitch     Use
+=====  ===========  ========  =================================================
+M1     0.018 um     row       cell rails
+M2     0.018 um     row       rails over M1
+M5     0.12 um      5.4 um    core straps, and straps over each RAM that pick up
+                              the RAM's M4 supply bars
+M6     0.288 um     5.4 um    core straps
+M7     0.544 um     10.8 um   straps to the upper mesh
+M8     1.6 um       25 um     horizontal mesh, VDD and VSS 12.5 um apart
+M9     1.6 um       25 um     vertical mesh and supply pins, VDD and VSS 12.5 um
+                              apart
+=====  ===========  ========  =================================================
+
+The pitch is per rail. The SoC feeds the block through bumps at a pitch of
+50 um per rail, modelled as feed points on M9. They stand on every second M9
+strap of a rail, 50 um apart along it, so every bump lands on a strap of its
+net. This gives 30 VDD and 35 VSS bumps on the outline of run r03. The static
+IR drop must be at most 3% of the supply on each rail (21 mV at the 0.70 V of
+the typical corner at which it is analysed), at the workload's power with 5 mW
+added for each field RAM and 8 mW for the weight RAM (48 mW for the nine).
 
 Port timing
 ===========
@@ -711,8 +808,24 @@ Interface    Clock     Period    Delay in, out   Left in block
 
 The minimum external delay is 0 in every case, so every port path must meet
 hold with the 8 ps hold uncertainty. The delays count from the mean clock
-arrival at the port registers. The reset pins are asynchronous inputs to
-the synchronisers and carry a bound rather than a budget. test_mode is static.
+arrival at the port registers. Every input is driven by a BUFx4_ASAP7_75t_L,
+and every output drives 4 fF. The ports without a budget from the
+specification's requirements are constrained as given in the following table.
+
+=====================  ==========================  ==========================  ============
+Port                   func                        shift                       Hold check
+=====================  ==========================  ==========================  ============
+scan_in, scan_out      300 ps to clk_core          300 ps to clk_core          yes
+rst_core_n             max delay 889 ps            max delay 2,500 ps          removed
+rst_cfg_n              max delay 1,778 ps          max delay 2,500 ps          removed
+test_mode, scan_en     held at 0                   held at 1                   none
+=====================  ==========================  ==========================  ============
+
+The reset pins are sampled as data by the synchronisers in the functional mode
+and reach every register directly in test mode. They change with no relation
+to the clocks, so only the length of their wire is bounded and the hold check
+is removed. The scan chains are timed against clk_core, which also covers the
+clk_cfg chain because clk_cfg rises with a clk_core edge in both modes.
 
 Test
 ====
@@ -721,10 +834,21 @@ The design is full scan with 16 chains, stitched by location after global
 placement. Chains do not cross clock domains. Chain 0 holds the clk_cfg flops
 and chains 1 to 15 the clk_core flops, gated clocks included, with lengths
 balanced within each domain. ASAP7's scan flop has only an inverted output, so
-a chain inverts at each flop. The reset synchronisers' flops, including their
-copies beside the ports, are the only unscanned registers. The scan ports stand
-in the RTL with scan_out tied low until stitching. Chain lengths are taken from
-the stitched netlist.
+a chain inverts at each flop. The chain lengths are given in the following
+table.
+
+=====================  ========  ===============  ===============
+Chains                 Clock     8 lanes (r03)    12 lanes (r02)
+=====================  ========  ===============  ===============
+0                      clk_cfg   491              491
+1 to 15                clk_core  604 to 605       613 to 614
+=====================  ========  ===============  ===============
+
+The eight reset synchroniser flops, two in each ``gme_reset_sync`` and two
+instances per domain (one for the logic and one beside the ports), are the only
+unscanned registers. scan_en reaches the scan flops through a buffer tree that
+the layout builds. The scan ports stand in the RTL with scan_out tied low until
+stitching.
 
 Sign-off
 ========

@@ -61,9 +61,10 @@ cfg_irq       out   1      clk_cfg    west    interrupt, active high, level
 
 clk_cfg has twice the period of clk_core and rises with every second rising
 edge of clk_core. The two clocks are phase aligned. In the functional mode
-test_mode and scan_en are low. The top parameter ``LANES`` (12 or 8, default
-12) sets the issue interval K of the vector pipeline (2 at 12 lanes, 3 at 8) and
-changes only the timing of a fit, never its results.
+test_mode and scan_en are low. The top parameter ``LANES`` (8 or 12, default
+8) sets the issue interval K of the vector pipeline (3 at 8 lanes, 2 at 12) and
+changes only the timing of a fit, never its results. The block is built at 8
+lanes.
 
 Both streams follow AXI4-Stream. Once res_tvalid is asserted it stays asserted,
 with res_tdata and res_tlast unchanged, until the beat is accepted. The only
@@ -124,11 +125,12 @@ Acceptance
 
 The field buffer has two halves. A half is free when it is neither being
 written, nor holding a complete field that waits for its fit, nor being fitted.
-Outside reset, vec_tready is high while the writer holds a half for the field in
-progress, while a half is free for a new field, or while the writer is
-discarding. It may also be low for one cycle after a beat with vec_tlast, while
-the writer closes the field. After a core reset the writer takes half 0 first. Later it takes
-the free half, and if both are free, the one that it did not write last.
+Outside reset, vec_tready is high while a field is being written or discarded,
+and otherwise while a half is free for a new field. While the beat that
+completes a field waits to be written, the next beat is taken only if the other
+half is free, and after the beat that ends a discard, only if a half is free.
+After a core reset the writer takes half 0 first. Later it takes the free half,
+and if both are free, the one that it did not write last.
 
 Fields are fitted in their order of arrival. A half is freed when the final pass
 of its fit has read its last vector, when its fit stops early, or when its field
@@ -190,7 +192,9 @@ Fits
 ====
 
 A fit samples the committed set (section 5.4) at its start and runs PASSES
-passes. Pass 1 starts from the identity model (a = e = 1, all others 0), and each
+passes. A fit starts on the second clk_core edge after the edge that accepts
+its field's last beat, when no fit is running. Otherwise it starts when the
+running fit has finished, which is when that fit's frame starts. Pass 1 starts from the identity model (a = e = 1, all others 0), and each
 later pass starts from the model that the previous pass solved. Pass p uses the
 threshold THRESH[p-1]. A residual threshold of t pixels is THR = 4 t^2. The
 first threshold must cover the largest global motion expected, because a block
@@ -203,8 +207,10 @@ section 2 (Arithmetic) and section 4 (Solver).
 
 A six-pass fit finishes within 168,729 clk_core cycles (150 us), counted from the
 acceptance of its field's last beat to the acceptance of its frame's last beat,
-when the previous fit has finished and res_tready is held high. The number of
-cycles of each pass and solve does not depend on the data.
+when the previous fit has finished and res_tready is held high. At 8 lanes a
+pass takes 25,858 cycles and a six-pass fit 156,182 cycles (17,698 and 107,222
+at 12 lanes). The number of cycles of each pass and solve does not depend on the
+data.
 
 Registers
 =========
@@ -213,15 +219,18 @@ AXI4-Lite transfers
 -------------------
 
 The slave has a 12-bit byte address and 32-bit data, and serves one write and
-one read at a time. cfg_awready and cfg_wready are asserted together, only while
-cfg_awvalid and cfg_wvalid are both high and no write response is pending. The
+one read at a time. cfg_awready and cfg_wready come from one register and are
+asserted together for one cycle, in the cycle after an edge that samples
+cfg_awvalid and cfg_wvalid both high while no write response is pending. The
 register is written on the edge at which both handshakes complete, and
-cfg_bvalid is asserted from the next edge until cfg_bready takes it. A read is
-accepted while cfg_arvalid is high and no read response is pending. The data is
-the register's value before the accepting edge, and cfg_rvalid is asserted from
-the next edge until cfg_rready takes it. An address whose bits 1:0 are not 0 is
-unmapped. The effect and response of each access are given in the following
-table (OKAY is 2'b00, SLVERR is 2'b10).
+cfg_bvalid is asserted on that same edge and stays high until cfg_bready takes
+it. A write therefore takes at least 3 clk_cfg cycles from the valids to the
+response. Reads work alike. cfg_arready is asserted for one cycle, in the cycle
+after an edge that samples cfg_arvalid high while no read response is pending.
+The data is the register's value before the accepting edge, and cfg_rvalid is
+asserted on that edge and stays high until cfg_rready takes it. An address
+whose bits 1:0 are not 0 is unmapped. The effect and response of each access
+are given in the following table (OKAY is 2'b00, SLVERR is 2'b10).
 
 =======  ==================  ==============================================  ========
 Access   Target              Effect                                          Response
@@ -295,7 +304,7 @@ core and ignores writes.
 ====  ============  =======  ============================================================
 Bit   Name          Kind     Set when
 ====  ============  =======  ============================================================
-0     FIT_DONE      sticky   a fit ends, with or without error
+0     FIT_DONE      sticky   a fit ends, with or without error, and its frame starts
 
 1     FIT_FAIL      sticky   a fit stops at the inlier or pivot check (cause in
                              LAST_CAUSE)
@@ -315,7 +324,8 @@ Bit   Name          Kind     Set when
 ====  ============  =======  ============================================================
 
 The events of the core reach STATUS within one clk_cfg cycle. Each event is
-recorded once.
+recorded once. FIT_DONE and FIT_FAIL are raised when the fit's frame starts,
+which comes late when res_tready holds the previous frame back.
 
 Shadow and committed sets
 -------------------------
@@ -339,7 +349,7 @@ Fit results
 
 MODEL, LAST_CAUSE and FIT_COUNT are copied from the core on the clk_cfg edge
 at which STATUS.FIT_DONE is set, so a read that sees FIT_DONE sees that fit's
-results. MODEL holds the parameters sent in the fit's frame. FIT_COUNT counts the
+results. Like FIT_DONE they are set when the fit's frame starts. MODEL holds the parameters sent in the fit's frame. FIT_COUNT counts the
 fits that have ended since the core reset, modulo 2^16, so after the fit with
 sequence number s it reads s + 1. The fields of LAST_CAUSE are given in the
 following table.
@@ -475,13 +485,14 @@ C10   COMMIT or shadow writes during a      The running fit is not affected.
 
 C11   A field arrives while a fit runs or   It is written into the free half if there is one, otherwise
       a frame is pending                    vec_tready stays low until a half is freed. Its fit starts
-                                            after the running fit's last solve, in arrival order.
+                                            when the running fit's frame starts, in arrival order.
 
 C12   A fit reaches its final pass while    The final pass starts after the previous frame's last beat
       the previous frame is leaving         is accepted.
 
-C13   A fit ends or stops early while the   Its frame follows after the previous frame's last beat.
-      previous frame is leaving             Frames never interleave.
+C13   A fit ends or stops early while the   Its frame follows after the previous frame's last beat, and
+      previous frame is leaving             its FIT_DONE and register copies with it. Frames never
+                                            interleave.
 
 C14   A fit ends during rst_cfg_n           The frame is sent. FIT_DONE, FIT_FAIL and the copies to
                                             MODEL, LAST_CAUSE and FIT_COUNT are lost.

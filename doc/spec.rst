@@ -325,8 +325,8 @@ stages must lie within 130 ps of each other at the slow corner. A value that
 only waits for alignment rides in a stage beside real logic.
 
 The parameter registers (``param_a`` to ``param_h``) fan out to every
-projection multiplier, and the weight to every lane. They are written once in
-the RTL. A script on the placed database clones them from placed timing and
+projection multiplier, the threshold reciprocal to the ratio, and the weight
+and its phase bits to every lane. They are written once in the RTL. A script on the placed database clones them from placed timing and
 lists every clone with its slack before and after.
 
 Solver
@@ -699,7 +699,7 @@ Object                  Placement
 ======================  ============================================================
 field RAMs              one row flush with the north core edge in four pairs, bank k
                         of half 0 at MY and bank k of half 1 at R0, pins facing a
-                        channel of 12.0 um, 0.22 um between pairs
+                        channel of 12.0 um, 0.24 um between pairs
 
 field read registers    in the channels, at the height of the read-data pins (the
                         lowest 68 um of each macro)

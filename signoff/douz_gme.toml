@@ -1,7 +1,7 @@
 # ============================================================================
 # douz_gme.toml  Sign-off configuration of the douz_gme block
 # ============================================================================
-include = "signoff/douz_gme.limits.toml"
+include = ["signoff/douz_gme.limits.toml", "signoff/douz_gme.bumps.toml"]
 design  = "design.json"
 
 # clk_cfg is derived from the same source as clk_core, rising with every
@@ -11,12 +11,14 @@ related_clocks = [["clk_core", "clk_cfg"]]
 # The layout stage under judgement; -D stage=2_place runs the logic checks on
 # the placed design while the routed one is being built
 [vars]
-stage = "6_final"
+stage  = "6_final"
+layout = "build/pnr"
+netlist = "build/syn"
 
 [files]
-synth = "build/syn/douz_gme.v"
-def   = "build/pnr/$stage.def"
-gds   = "build/pnr/6_final.gds"
+synth = "$netlist/douz_gme.v"
+def   = "$layout/$stage.def"
+gds   = "$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -105,3 +107,12 @@ scheme = "other"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["shift"]
 reason = "in test mode the tester drives the internal reset straight from the pin"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Full load is the first six-pass fit's first pass, as the workload marks it.
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"

@@ -58,14 +58,18 @@ own_checks: own_stage_balance own_power own_slvt_share own_clock_report \
 # ------------------------------------------------------------------------------
 # The layout's files are read where they lie and never remade from here, so a
 # check never starts the flow. Parasitics are extracted again whenever the
-# database is newer than the SPEF.
+# database differs from the one that the SPEF was extracted from.
 own_spef:
 	@mkdir -p $(OWN_DIR)
-	@if [ "$(OWN_SPEF)" = "$(OWN_DIR)/douz_gme.spef" ] && ! [ "$(OWN_SPEF)" -nt "$(OWN_DB)" ]; then \
-	  echo "extracting $(OWN_DB)"; \
-	  $(OWN_ENV) RCX_RULES=$(OWN_RCX) $(PNR) -exit scripts/signoff/extract.tcl \
-	    > $(OWN_DIR)/extract.log 2>&1 || { tail -5 $(OWN_DIR)/extract.log; rm -f $(OWN_SPEF); \
-	    echo "extraction: FAIL"; exit 1; }; \
+	@if [ "$(OWN_SPEF)" = "$(OWN_DIR)/douz_gme.spef" ]; then \
+	  source="$(abspath $(OWN_DB)) $$(stat -c '%Y %s' $(OWN_DB) 2>/dev/null)"; \
+	  if [ ! -f "$(OWN_SPEF)" ] || [ "$$source" != "$$(cat $(OWN_SPEF).source 2>/dev/null)" ]; then \
+	    echo "extracting $(OWN_DB)"; rm -f $(OWN_SPEF).source; \
+	    $(OWN_ENV) RCX_RULES=$(OWN_RCX) $(PNR) -exit scripts/signoff/extract.tcl \
+	      > $(OWN_DIR)/extract.log 2>&1 || { tail -5 $(OWN_DIR)/extract.log; rm -f $(OWN_SPEF); \
+	      echo "extraction: FAIL"; exit 1; }; \
+	    echo "$$source" > $(OWN_SPEF).source; \
+	  fi; \
 	fi
 
 # The kit models RVT cells only; the other flavours are renamed copies

@@ -104,10 +104,12 @@ foreach item $ram_pins {
         error "cts: no register leaf of $old_name for [[$pin getInst] getName]"
     }
 
+    # The net takes another name than its buffer, because a netlist reader
+    # refuses a cell and a wire of one name
     set name "clkbuf_ram_$ram_index"
     set buffer [odb::dbInst_create $block [$best getMaster] $name]
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "clk_ram_$ram_index"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $pin connect $net

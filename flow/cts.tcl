@@ -145,7 +145,7 @@ foreach pair $enable_registers {
     set name "clkbuf_[string map {. _} [lindex [split [string map {\\ {}} [$register getName]] $] 0]]"
     set buffer [odb::dbInst_create $block $enable_buffer $name]
     [$buffer findITerm A] connect $clock_net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     [$register findITerm CLK] connect $net

@@ -9,6 +9,17 @@ load_design $::env(RESULTS_DIR)/$::env(FINAL_SOURCE).odb
 
 global_connect
 
+# A cell and a net of one name make the netlist unreadable for some readers
+set clashes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[ord::get_db_block] findNet [$inst getName]] ne "NULL"} {
+        lappend clashes [$inst getName]
+    }
+}
+if {[llength $clashes] > 0} {
+    error "final: [llength $clashes] cells share their name with a net, such as [lrange $clashes 0 4]"
+}
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 write_db $::env(RESULTS_DIR)/6_final.odb

@@ -198,7 +198,7 @@ proc buffer_level {loads fanout master level} {
         set group [lrange $loads $first [expr {$first + $fanout - 1}]]
         set index [llength $drivers]
         set buffer [odb::dbInst_create $block $master "scan_en_l${level}_$index"]
-        set net [odb::dbNet_create $block "scan_en_l${level}_$index"]
+        set net [odb::dbNet_create $block "scan_en_l${level}_${index}_net"]
         [$buffer findITerm Y] connect $net
         set x 0
         set y 0

@@ -13,6 +13,8 @@ ASAP7_NLDM := $(ASAP7)/lib/NLDM
 SYNTH    := gatesyn
 PNR      := laypnr -no_init -no_splash -threads $(THREADS)
 SIM      := poppy sim
+SIM_THREADS  = --threads $(1)
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4)
 EQUIV    := eqcheck
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
 

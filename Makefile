@@ -33,6 +33,8 @@ EQUIV_SOURCE := $(PLACED_DEF)
 EQUIV_STAGE  := $(PLACED_ODB)
 
 include tools/tools.mk
+include scripts/signoff/signoff.mk
+include flow/handoff.mk
 
 .PHONY: synth check_placed equiv early vt ci signoff versions
 
@@ -55,8 +57,16 @@ vt: $(PLACED_ODB)
 ci:
 	python3 scripts/ci/run.py
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole layout from a clean checkout, the sign-off command, the own checks
+# and the hand-off views. The own checks run even where the command fails, and
+# the target fails if either does.
+signoff: final
+	python3 scripts/layout/bumps.py $(PNR_DIR)/6_final.def --output $(BUILD)/bumps.toml
+	cmp -s $(BUILD)/bumps.toml signoff/$(DESIGN).bumps.toml \
+	  || { echo "signoff/$(DESIGN).bumps.toml differs from the final layout's bumps"; exit 1; }
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory own_checks THREADS=3 || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; exit $$status
 
 versions:
 	@$(TOOL_VERSIONS)

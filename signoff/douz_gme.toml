@@ -116,3 +116,51 @@ reason = "in test mode the tester drives the internal reset straight from the pi
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# Each own check of make signoff must fail on a broken input. The power
+# check's fault is left out here because one run of it simulates the workload
+# on the netlist for about 40 minutes.
+[[fault]]
+name    = "stage_limit"
+patch   = "tests/signoff/faults/stage_limit.patch"
+command = "make own_stage_balance THREADS=3"
+says    = "stage_balance: FAIL"
+needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v"]
+
+[[fault]]
+name    = "clock_sdc"
+patch   = "tests/signoff/faults/clock_sdc.patch"
+command = "make own_clock_report THREADS=3"
+says    = "clock_report: FAIL"
+needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v"]
+
+[[fault]]
+name    = "slvt_netlist"
+build   = "make own_fault_inputs && cp build/own/faults/netlist_slvt.v build/pnr/6_final.v"
+command = "make own_slvt_share"
+says    = "slvt_share: FAIL"
+needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v", "build/pnr/scan_chains.txt"]
+
+[[fault]]
+name    = "short_chain"
+build   = "make own_fault_inputs && cp build/own/faults/scan_chains.txt build/pnr/scan_chains.txt"
+command = "make own_scan_shift THREADS=3"
+says    = "scan_shift: FAIL"
+needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v", "build/pnr/scan_chains.txt"]
+
+[[fault]]
+name    = "reset_short"
+patch   = "tests/signoff/faults/reset_short.patch"
+command = "make own_reset_x THREADS=3"
+says    = "reset_x: FAIL"
+needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v"]
+
+[[fault]]
+name    = "latency_expected"
+patch   = "tests/signoff/faults/latency_expected.patch"
+command = "make own_latency THREADS=3"
+says    = "latency: FAIL"
+needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v"]

@@ -30,8 +30,10 @@ top = layout.top_cell()
 # ----------------------------------------------------------------------------
 # Cells without layout
 # ----------------------------------------------------------------------------
-# The RAMs have no GDS in the kit. They keep their LEF view (pins and
-# obstructions), so that the wires end on metal.
+# The RAMs have no GDS in the kit, so each stands as its outline alone, a
+# black box whose pins the LEF gives. The LEF's pin shapes are left out
+# because the kit draws a signal pin 24 nm from a supply pin on M4, which
+# breaks the deck's 40 nm spacing inside the macro.
 abstract_options = technology.load_layout_options
 abstract_options.lefdef_config.macro_resolution_mode = 1
 abstract_options.lefdef_config.lef_files = []
@@ -48,9 +50,13 @@ for lef in lefs.split():
             continue
         cell.clear()
         cell.copy_tree(view)
+        outline = layout.find_layer(235, 0)
+        for layer in layout.layer_indexes():
+            if layer != outline:
+                cell.shapes(layer).clear()
         cell.ghost_cell = False
         empty.remove(cell)
-        print(f"def_to_gds: {cell.name} from its LEF view")
+        print(f"def_to_gds: {cell.name} as its outline")
 
 if empty:
     print("def_to_gds: no layout for " + " ".join(cell.name for cell in empty))

@@ -36,7 +36,7 @@ include tools/tools.mk
 include scripts/signoff/signoff.mk
 include flow/handoff.mk
 
-.PHONY: synth check_placed equiv early vt ci signoff versions
+.PHONY: synth check_placed equiv early vt ci signoff versions doc_image
 
 synth: $(SYN_NETLIST)
 
@@ -70,3 +70,10 @@ signoff: final
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# The README's picture of the final layout, committed; remade on request
+doc_image:
+	DEF_FILE=$(PNR_DIR)/6_final.def IMAGE_FILE=$(abspath doc/layout.png) IMAGE_SUPPLY=0 \
+	  IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) \
+	  -exit scripts/layout/layout_image.tcl > $(BUILD)/doc_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/doc_image.log; exit 1; }

@@ -7,18 +7,18 @@ naming fixes (netlist and layout of commit ee99d4f, the same stages as r03) in
 both modes, on six cores. The GDS of this run still carried the RAMs' LEF pin
 shapes; the outline-only GDS of commit a9d27be was checked apart (drc and lvs).
 
-.. table:: Verdicts of r05 as far as the run had come when this record was written
+.. table:: Verdicts of r05
 
    ==========================================================  ==============
    Checks                                                      Verdict
    ==========================================================  ==============
-   lock, design, bench, coverage, gatesim, size, equiv,         pass
-   structure, crossings, placement, macros, grid, routing,
-   lvs, power, corners, parasitics, slack, clocks,
-   electrical, sdc, constrained, exceptions
-   rtl                                                          fail
-   ir                                                           fail
-   drc, mutants, faults, goals, record                          not finished
+   lock, design, bench, coverage, mutants, gatesim, size,       pass
+   equiv, structure, crossings, placement, macros, grid,
+   routing, lvs, power, corners, parasitics, slack, clocks,
+   electrical, sdc, constrained, exceptions, goals
+   rtl, ir, drc                                                 fail
+   record                                                       error
+   faults                                                       n/a, listed after the run began
    ==========================================================  ==============
 
 The naming fixes cleared every error of r04: gatesim passed 20 of 20 items
@@ -66,6 +66,13 @@ rule. The cause is not found yet, and the miss stands in signoff/pending.
    Utilization                        55.0%, cell area 40,949 um2
    =================================  ======================
 
+drc failed on the same 116 M4.S.2 markers inside the RAMs as r04, because
+this GDS still carried their pin shapes. The run ended::
+
+   SIGNOFF FAIL douz_gme (not signed off): 25 passed; failed: rtl, ir, drc,
+   record; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The own checks ran with make on the layout of commit ee99d4f, and all passed.
-Not finished when the record was written: drc on the outline-only GDS (lvs
-passed on it), the mutant and fault checks of this run, and the record.
+Not finished when this record was written: drc on the outline-only GDS (lvs
+passed on it). The faults of the own checks were committed after the run
+began, so they have not yet been judged by a sign-off run.

@@ -15,7 +15,8 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r02   58bcee4  placement, 12 lanes     -37.5      -0.47      -9.1      n/a       n/a    n/a
    r03   79441af  GDS, 8 lanes            +29.8      0          +10.8     0         0 (1)  40,949
    r04   707c9ab  sign-off, all checks    +29.8      0          +10.8     0         116    40,949
-   r05   ee99d4f  sign-off, all checks    +29.8      0          +10.8     0         open   40,949
+   r05   ee99d4f  sign-off, all checks    +29.8      0          +10.8     0         116    40,949
+   r06   a9d27be  drc and lvs of the GDS  n/a        n/a        n/a       n/a       0      40,949
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.

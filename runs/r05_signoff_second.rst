@@ -37,8 +37,17 @@ inlier counter. The unmatched registers are those that read the copies
 (lane accumulators and products, projection, residual, monomials, the result
 path's model). The netlist before the copies is proved equal to the RTL by
 the project's equivalence job (CI), and the copies by equiv, so the failure is
-taken to be one of pairing, not of function. It stays open in
-signoff/pending until the check passes.
+taken to be one of pairing, not of function. A trial that listed the
+reading modules under [[retimed]] ended in an error after 24 minutes::
+
+   error run: nothing behind [[retimed]] changed in the random cycles
+   (res_tvalid, u_weight_ram.u_ram/addr_in[0], ... and 584 more)
+
+because the datapath moves only after a complete field of 8,160 beats, which
+random inputs do not deliver, so that setting was not kept. The item stays
+open in signoff/pending. The next step is to name the copies so that the
+comparison pairs them, and to check whether the inlier counter's name is
+taken apart by the flattening.
 
 ir failed on VSS::
 

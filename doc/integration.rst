@@ -111,8 +111,11 @@ VSS    13    M9     1.6 um    x = 4.16 um, every 25 um        y = 2.151 to 242.7
 =====  ====  =====  ========  ==============================  =========================
 
 The block was signed off with the supply fed through bumps at a pitch of 50 um
-per rail, standing on every second M9 strap of each rail, 50 um apart along
-it. That is 30 VDD and 35 VSS feed points on this outline. The static IR drop
+per rail. Each rail's bumps stand on the crossings of every second M9 strap
+and every second M8 strap of that rail, VDD at x = 41.66 to 291.66 um and
+y = 16.66 to 216.66 um, VSS at x = 4.16 to 304.16 um and y = 29.16 to
+229.16 um, every 50 um. That is 30 VDD and 35 VSS feed points on this outline.
+signoff/douz_gme.bumps.toml lists them. The static IR drop
 inside the block must be at most 3% of the supply per rail, and the drop of the
 top level adds to it. The grid below M8 is described in section Floorplan,
 Power grid of the Douz-GME specification.

@@ -783,9 +783,12 @@ M9     1.6 um       25 um     vertical mesh and supply pins, VDD and VSS 12.5 um
 =====  ===========  ========  =================================================
 
 The pitch is per rail. The SoC feeds the block through bumps at a pitch of
-50 um per rail, modelled as feed points on M9. They stand on every second M9
-strap of a rail, 50 um apart along it, so every bump lands on a strap of its
-net. This gives 30 VDD and 35 VSS bumps on the outline of run r03. The static
+50 um per rail, modelled as feed points on M9. A rail's bumps stand where
+every second M9 strap of the rail crosses every second M8 strap of the same
+rail, so every bump lands on the mesh's via stack and the next bump is 50 um
+away along both straps. Of the two possible phases in each direction, the one
+whose outermost bumps lie nearest the core edges is used. This gives 30 VDD
+and 35 VSS bumps on the outline of run r03. The static
 IR drop must be at most 3% of the supply on each rail (21 mV at the 0.70 V of
 the typical corner at which it is analysed), at the workload's power with 5 mW
 added for each field RAM and 8 mW for the weight RAM (48 mW for the nine).

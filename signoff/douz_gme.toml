@@ -2,15 +2,18 @@
 # douz_gme.toml  Sign-off configuration of the douz_gme block
 # ============================================================================
 include = ["signoff/douz_gme.limits.toml", "signoff/douz_gme.bumps.toml"]
+name    = "douz_gme-$variant"
 design  = "design.json"
 
 # clk_cfg is derived from the same source as clk_core, rising with every
 # second clk_core edge
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The layout stage under judgement; -D stage=2_place runs the logic checks on
-# the placed design while the routed one is being built
+# The layout stage under judgement. The variant "placed" (-D variant=placed
+# -D stage=2_place) is the placed database before the register copies, on
+# which the RTL comparison stands in for the routed one.
 [vars]
+variant = "routed"
 stage  = "6_final"
 layout = "build/pnr"
 netlist = "build/syn"

@@ -125,7 +125,8 @@ to_ns    = "load_end_ns"
 # ----------------------------------------------------------------------------
 # Each own check of make signoff must fail on a broken input. The power
 # check's fault is left out here because one run of it simulates the workload
-# on the netlist for about 40 minutes.
+# on the netlist for about 16 minutes. It was seen to fail by hand, with its
+# limit cut (run r08).
 [[fault]]
 name    = "stage_limit"
 patch   = "tests/signoff/faults/stage_limit.patch"

@@ -1678,7 +1678,7 @@ module douz_gme_tb;
   // Run: solver
   // ==========================================================================
   task automatic run_solver();
-    watchdog_cycles = 400_000;
+    watchdog_cycles = 600_000;
     apply_config("c_six");
     core_wait(20);
 
@@ -1699,9 +1699,13 @@ module douz_gme_tb;
     fit_field("f_three", "c_one");
     fit_field("f_four", "c_one");
 
-    // a model that saturates, then a pass that projects with it
+    // models that saturate, then passes that project beyond each x bound
     apply_config("c_default");
-    fit_field("f_warp", "c_default");
+    expect_frame("f_warp", "c_default");
+    expect_frame("f_warp2", "c_default");
+    send_field("f_warp");
+    send_field_idle("f_warp2");
+    wait_all_frames(200_000);
     apply_config("c_one");
 
     // an early stop queues behind a held frame and sends an all-zero map
@@ -1713,10 +1717,17 @@ module douz_gme_tb;
     apply_config("c_six");
     expect_frame("f_reject", "c_six");
     send_field_idle("f_reject");
-    core_wait(45_000);
-    if (frames_done != 6) fail("a frame left while res_tready was held low");
+
+    // Both halves fill while the stopped fit waits for the held frame, so the
+    // next fit must take the older one.
+    expect_frame("f_three", "c_six");
+    expect_frame("f_reject", "c_six");
+    send_field("f_three");
+    send_field_idle("f_reject");
+    core_wait(2_000);
+    if (frames_done != 7) fail("a frame left while res_tready was held low");
     ready_hold = 1'b0;
-    wait_all_frames(20_000);
+    wait_all_frames(60_000);
     core_wait(40);
     read_all_registers();
   endtask

@@ -167,19 +167,27 @@ def f_line():
     return sparse_field(707, blocks, params), params
 
 
-def f_warp():
-    """Four left-edge columns under steep perspective: the solved a, e and g saturate.
+def warp_field(seed, columns, slope):
+    """Four edge columns under steep perspective: the solved a, e and g saturate.
 
-    The model is the identity between columns 4 and 5, so the field passes the
-    first threshold. Its e and g exceed 4, which needs all 48 bits of the
-    back-substitution operand, and the next pass projects far outside the frame.
+    The model is the identity between the middle two columns, so the field
+    passes the first threshold. Its e and g exceed 4, which needs all 48 bits
+    of the back-substitution operand, and the next pass projects far outside
+    the frame, beyond the side opposite the inliers.
     """
-    slope = -9.0
-    x_line = (gm.block_position(4)[2] + gm.block_position(5)[2]) / 256.0
+    x_line = (gm.block_position(columns[1])[2] + gm.block_position(columns[2])[2]) / 256.0
     params = (1.0 + 2.0 * slope * x_line, 0.0, -slope * x_line * x_line,
               0.0, 1.0 + slope * x_line, 0.0, slope, 0.0)
-    blocks = [(column, row) for row in range(gm.ROWS) for column in range(3, 7)]
-    return sparse_field(909, blocks, params), params
+    blocks = [(column, row) for row in range(gm.ROWS) for column in columns]
+    return sparse_field(seed, blocks, params), params
+
+
+def f_warp():
+    return warp_field(909, range(3, 7), -9.0)
+
+
+def f_warp2():
+    return warp_field(910, range(113, 117), 9.0)
 
 
 def gm_identity_real():
@@ -307,6 +315,7 @@ def main():
         "f_line": (f_line, "twenty inlier blocks on one row, singular system"),
         "f_sat": (f_sat, "zero motion with mv at the 16-bit extremes, both saturations"),
         "f_warp": (f_warp, "four edge columns under steep perspective, solved model saturates"),
+        "f_warp2": (f_warp2, "f_warp mirrored to the right edge, projection below the x range"),
     }
     fields = {}
     truths = {}

@@ -19,10 +19,11 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r06   a9d27be  drc and lvs of the GDS  n/a        n/a        n/a       n/a       0      40,949
    r07   defab66  ir, rtl, equiv on r05   n/a        n/a        n/a       n/a       n/a    40,949
    r08   defab66  make signoff, clean     +29.8      0          +10.8     0         0      40,949
+   r09   e17692a  make signoff, clean     +29.8      0          +10.8     0         0      40,949
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.
 
-runs/signoff.csv holds the figures that the sign-off command wrote in r08
+runs/signoff.csv holds the figures that the sign-off command wrote in r09
 (``--record``), and runs/r08_clones.txt the register copies of r08, copied
 from the layout's report.

@@ -20,6 +20,7 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r07   defab66  ir, rtl, equiv on r05   n/a        n/a        n/a       n/a       n/a    40,949
    r08   defab66  make signoff, clean     +29.8      0          +10.8     0         0      40,949
    r09   e17692a  make signoff, clean     +29.8      0          +10.8     0         0      40,949
+   r10   45e7bd6  drc, four more draws    n/a        n/a        n/a       n/a       0      40,949
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.

@@ -56,3 +56,9 @@ macro_mw = { fakeram7_2048x39 = 5.0, fakeram7_256x256 = 8.0 }
 [[goal]]
 figure = "bench_fit_cycles"
 max = 168729
+
+# Outline at RTL freeze: 52% starting utilization, 1.3:1, 2.16 um core margin
+# (315.792 x 244.890 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 77400

@@ -664,12 +664,13 @@ Outline
 -------
 
 The outline is a rectangle 1.3 times as wide as it is tall, sized for 52%
-utilisation (cells and macros over the core). The floorplan script takes the
-cell and macro area from the netlist, derives the core from it and then adjusts
-the row count, so that the tops of the field RAMs, flush with the north core
-edge, put their pins on M4 tracks. The core is surrounded by a 2.16 um margin.
-The planned figures and those of the synthesized 8-lane netlist are derived in
-the following table.
+utilisation (cells and macros over the core) by the synthesized 8-lane netlist
+at RTL freeze. The core width is the square root of 1.3 times the core area,
+rounded up to whole 0.054 um sites, and the row count was then raised to the
+first one that puts the tops of the field RAMs, flush with the north core edge,
+on M4 tracks (0.048 um pitch). The core is surrounded by a 2.16 um margin. The
+planned figures and those of the frozen netlist are derived in the following
+table.
 
 =============================  ======================  ======================
 Item                           Plan                    As built (run r03)
@@ -683,6 +684,13 @@ core                           308 x 237 um            311.472 x 240.570 um
 die                            core and margin         315.792 x 244.890 um
 utilisation at the floorplan   51.9%                   51.8%
 =============================  ======================  ======================
+
+The outline was frozen with the RTL at 5,768 sites by 891 rows (311.472 x
+240.570 um of core, a die of 315.792 x 244.890 um or 77,334 um2), which the
+flow's settings give as numbers. A later netlist keeps this outline, so the
+macro row and the pins stay where they are, and the floorplan stops with an
+error when the netlist fills more than 52% of the core. The sign-off limits
+hold the die to at most 77,400 um2.
 
 Each field RAM is 20.33 x 166.6 um and the weight RAM 33.25 x 84.0 um. After
 the clock tree, the register copies and timing repair, run r03 reports

@@ -18,8 +18,10 @@ set site_width [dbu [$site getWidth]]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the netlist's cells and the macros at the starting
-# utilization, 1.3 times as wide as tall.
+# The outline was frozen with the RTL, so the core is given by its site and
+# row counts and never follows the netlist. A netlist that needs more than the
+# planned starting utilization stops the flow here, since the outline must then
+# be derived again (specification, Outline section).
 set cell_area 0.0
 set macro_area 0.0
 set field_rams {}
@@ -49,35 +51,23 @@ set weight_width [dbu [$weight_master getWidth]]
 set weight_height [dbu [$weight_master getHeight]]
 set row_width [expr {4 * (2 * $field_width + $::env(FIELD_CHANNEL)) + 3 * $::env(RAM_PAIR_GAP)}]
 
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT_WIDTH))}]
-
-# A netlist far below the planned size still gets a core that holds the RAM
-# row, with room on both sides, at a lower utilization.
-set least_width [expr {$row_width + $weight_width + 2 * $::env(WEIGHT_GAP)}]
-if {$core_width < $least_width} {
-    puts "floorplan: core widened from [format %.1f $core_width] to [format %.1f $least_width] um for the RAM row"
-    set core_width $least_width
-    set core_area [expr {$core_width * $core_width / $::env(CORE_ASPECT_WIDTH)}]
+set sites $::env(CORE_SITES)
+set rows $::env(CORE_ROWS)
+set core_area [expr {$sites * $site_width * $rows * $row_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "floorplan: cells and macros %.1f um2 in %.1f um2, %.2f%% of the core (planned at most %s%%)" \
+    [expr {$cell_area + $macro_area}] $core_area $utilization $::env(CORE_UTILIZATION)]
+if {$utilization > $::env(CORE_UTILIZATION)} {
+    error [format "floorplan: the netlist needs %.1f um2, %.2f%% of the frozen core, over the planned %s%%; derive the outline again" \
+        [expr {$cell_area + $macro_area}] $utilization $::env(CORE_UTILIZATION)]
 }
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
 
-# The field RAMs stand flush with the north core edge, and their pins must
-# fall on M4 tracks, so the row count is chosen for the least gap between the
-# RAMs' top and the core's top.
+# The field RAMs stand flush with the north core edge, and the row count was
+# chosen so that their pins fall on M4 tracks.
 set m4_pitch [um 0.048]
-set best_gap $m4_pitch
-set best_rows $rows
-for {set candidate $rows} {$candidate < $rows + 8} {incr candidate} {
-    set top [um [expr {$::env(CORE_MARGIN) + $candidate * $row_height}]]
-    set gap [expr {($top - [$field_master getHeight]) % $m4_pitch}]
-    if {$gap < $best_gap} {
-        set best_gap $gap
-        set best_rows $candidate
-    }
-}
-set rows $best_rows
+set top [um [expr {$::env(CORE_MARGIN) + $rows * $row_height}]]
+set gap [expr {($top - [$field_master getHeight]) % $m4_pitch}]
+puts [format "floorplan: field RAM tops %.3f um below the core edge, on M4 tracks" [dbu $gap]]
 
 initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites \
     -core_space $::env(CORE_MARGIN)
@@ -89,8 +79,8 @@ set core_x0 [dbu [$core xMin]]
 set core_y0 [dbu [$core yMin]]
 set core_x1 [dbu [$core xMax]]
 set core_y1 [dbu [$core yMax]]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows, %d sites)" \
-    $cell_area $macro_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $rows $sites]
+puts [format "floorplan: core %.3f x %.3f um (%d rows, %d sites)" \
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $rows $sites]
 
 # ----------------------------------------------------------------------------
 # Macro row

@@ -50,9 +50,13 @@ export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The outline frozen with the RTL: 311.472 x 240.570 um of core (0.054 um
+# sites, 0.27 um rows), derived in the specification's Outline section. The
+# floorplan stops when a netlist fills more than CORE_UTILIZATION of it.
 export PLACE_SITE             = asap7sc7p5t
+export CORE_SITES             = 5768
+export CORE_ROWS              = 891
 export CORE_UTILIZATION       = 52
-export CORE_ASPECT_WIDTH      = 1.3
 export CORE_MARGIN            = 2.16
 export FIELD_CHANNEL          = 12.0
 export RAM_PAIR_GAP           = 0.216

@@ -19,6 +19,9 @@ SIDES = [("vec_*", "west"), ("cfg_*", "west"), ("res_*", "east"),
 FIELD_RAM = "fakeram7_2048x39"
 WEIGHT_RAM = "fakeram7_256x256"
 FLUSH_UM = 0.06
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+ASPECT = 1.3
 
 # Scan flops, taps and repair buffers add up to 8 points after the floorplan
 PLACED_UTILIZATION_GROWTH = 8.0
@@ -157,10 +160,12 @@ def check_outline(report, layout, settings, core):
     width = core[2] - core[0]
     height = core[3] - core[1]
     aspect = width / height
-    target = float(settings["CORE_ASPECT_WIDTH"])
+    frozen = (int(settings["CORE_SITES"]) * SITE_WIDTH, int(settings["CORE_ROWS"]) * ROW_HEIGHT)
     problems = []
-    if abs(aspect - target) > 0.02:
-        problems.append(f"core is {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, target {target}")
+    if abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001:
+        problems.append(f"core is {width:.3f} x {height:.3f} um, frozen outline {frozen[0]:.3f} x {frozen[1]:.3f}")
+    if abs(aspect - ASPECT) > 0.02:
+        problems.append(f"core is {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, specified {ASPECT}")
     report.result("outline", problems, f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
 
 

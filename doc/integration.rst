@@ -33,29 +33,31 @@ then writes the hand-off views from it into build/handoff/. The hand-off never
 starts the layout flow itself and stops while the final layout is missing. The
 views are listed in the following table.
 
-=========================  ================================================================
-File                       Content
-=========================  ================================================================
-douz_gme.gds               layout, a copy of the final GDS
-douz_gme.lef               abstract, pins on their layers, every used layer obstructed
-douz_gme.v                 final netlist, cell instances without supply pins
-douz_gme_ss.lib            timing model at the slow corner (library douz_gme_ss)
-douz_gme_tt.lib            timing model at the typical corner (library douz_gme_tt)
-douz_gme_ff.lib            timing model at the fast corner (library douz_gme_ff)
-douz_gme_ss.spef           extracted parasitics, one file per corner
+=============================  ================================================================
+File                           Content
+=============================  ================================================================
+douz_gme.gds                   layout, a copy of the final GDS
+douz_gme.lef                   abstract, pins on their layers, every used layer obstructed
+douz_gme.v                     final netlist, cell instances without supply pins
+douz_gme_ss.lib                timing model at the slow corner (library douz_gme_ss)
+douz_gme_tt.lib                timing model at the typical corner (library douz_gme_tt)
+douz_gme_ff.lib                timing model at the fast corner (library douz_gme_ff)
+douz_gme_ss.spef               extracted parasitics, one file per corner
 douz_gme_tt.spef
 douz_gme_ff.spef
-sdc/func.sdc               functional mode as signed off
-sdc/shift.sdc              scan shift mode as signed off
-sdc/common.sdc             margins, derates, driver and load, sourced by both modes
-sdc/interfaces.sdc         port budgets, sourced by both modes
-sdc/sdc.tcl                copy of the sign-off helper that interfaces.sdc sources
-=========================  ================================================================
+sdc/func_ss.sdc                functional mode at SS as signed off, written by the timer
+sdc/func_tt.sdc                functional mode at TT
+sdc/func_ff.sdc                functional mode at FF
+sdc/shift_ss.sdc               scan shift mode at SS
+sdc/shift_tt.sdc               scan shift mode at TT
+sdc/shift_ff.sdc               scan shift mode at FF
+douz_gme_power_full_load.rpt   power of the workload at full load
+douz_gme_power_idle.rpt        power of the workload in idle
+=============================  ================================================================
 
-interfaces.sdc sources the helper from its installed place,
-/opt/signoff/sdc.tcl. The helper places each budget at the mean clock arrival
-at the registers (section 7), so the constraints must be read after the
-parasitics and with propagated clocks.
+The constraints are described in section 8 and the power reports in section 9.
+The folders logs/ and work/ beside the views hold the sessions' logs and
+working files and are not handed over.
 
 Each timing model is written in a session that loads only its own corner,
 because with several corners loaded every model takes the slow corner's
@@ -64,16 +66,21 @@ clock-to-output. The models are written from the func mode without its
 port's driver into every arc. They keep the block's own on-chip variation (5%
 on cells and wires, 10% on the RAMs). test_mode and scan_en are held low in
 them, so scan_in has no check and scan_en and test_mode have no arc. The shift
-mode is timed flat, from the netlist, the SPEF and sdc/shift.sdc. ASAP7 has one
-set of extraction rules, so the three SPEF files carry the same parasitics
-within rounding.
+mode is timed flat, from the netlist, the SPEF and the shift file of the
+corner. ASAP7 has one set of extraction rules, so the three SPEF files carry
+the same parasitics within rounding.
 
 ``make handoff`` fails unless every view has content and reads back. The GDS
 must hold the top cell douz_gme at the layout's outline. The LEF, the three
-models, the netlist, the three SPEF files and both modes are read into an
-OpenROAD session, and the netlist into Yosys. The abstract
-must have every signal pin of the layout and VDD and VSS on M9, and each
-model the block's 279 signal pins.
+models, the netlist and the three SPEF files are read into an OpenROAD
+session, and the netlist into Yosys. The abstract must have every signal pin
+of the layout and VDD and VSS on M9, and each model the block's 279 signal
+pins. Each SDC is read in a session of its own (section 8), and both power
+reports are read for their sections and figures (section 9). The read-back
+is itself held to broken views. An SDC that names a port the block lacks,
+one with a command that the reader lacks, a power report without its RAM
+section, one with a figure that is not a number and a missing report must
+each be refused (``make handoff_broken``, which ``make handoff`` runs).
 
 Outline and pins
 ================
@@ -192,6 +199,123 @@ every output loaded with 4 fF. The top must not drive a port more weakly or
 load it more heavily. test_mode is static in each mode and scan_en is held for
 the whole of a mode, so neither has a budget in func or shift.
 
+Constraints
+===========
+
+The constraints of both modes are handed over as the timer writes them, one
+file per mode and corner. Each file is written by ``write_sdc`` in a session
+that reads the mode's constraints as sign-off does, on the final layout with
+the corner's parasitics and both clocks propagated through the routed tree.
+The files hold only SDC commands, with numbers and the names of the block's
+ports, the hand-off netlist's pins and the kit's cells, so they are read
+without any other file. Times are in ps and loads in fF, the units of the
+kit's Liberty. The project's own constraints in constraints/ source a helper
+of the sign-off command, which is not part of the hand-off.
+
+The budgets of section 7 count from the mean clock arrival at the registers.
+The timer writes that reference as a register. Every set_input_delay and
+set_output_delay of a budget names, with ``-reference_pin``, the clock pin of
+the register whose arrival lies nearest the mean of its clock at that corner,
+and the budget counts from that pin's arrival. A maximum input delay and a
+minimum output delay count from its late arrival, a minimum input delay and a
+maximum output delay from its early one. For an output the timer also removes
+the pessimism of the clock path that the reference shares with the launching
+register. The nearest register differs between corners, so a file is
+written for each mode and corner, and each file gives the same port timing
+as the project's constraints at its corner. A file must be read with the parasitics of its corner, from
+which the reference gets its arrival. The files propagate the clocks
+themselves.
+
+The references of the development run on the r09 layout are given in the
+following table, as each file's header lists them. The func and shift files
+of a corner have the same references. The register names change with the
+layout.
+
+======  ========  ========  =======================================================  ========  ========
+Corner  Clock     Mean      Reference register                                       Early     Late
+======  ========  ========  =======================================================  ========  ========
+SS      clk_core  275.3 ps  u_solver.u_matrix.entry[60][16]$_DFFE_PP_                253.8 ps  296.8 ps
+SS      clk_cfg   286.4 ps  u_cfg_regs.model_copy[164]$_DFFE_PP_                     266.1 ps  306.7 ps
+TT      clk_core  204.5 ps  u_solver.u_matrix.entry[54][26]$_DFFE_PP_                189.1 ps  219.9 ps
+TT      clk_cfg   207.6 ps  u_cfg_regs.model_copy[78]$_DFFE_PP_                      193.6 ps  221.7 ps
+FF      clk_core  164.7 ps  g_lane[0].u_lane.g_slot[2].g_used.acc_p16[13]$_DFFE_PP_  152.8 ps  176.5 ps
+FF      clk_cfg   162.3 ps  u_cfg_regs.c_thresh[37]$_DFFE_PP_                        151.3 ps  173.2 ps
+======  ========  ========  =======================================================  ========  ========
+
+These means are 2 to 22 ps above those of section 5. The constraints drive the
+clock ports with the BUFx4_ASAP7_75t_L of section 7, and the timing models,
+from whose sessions section 5 is taken, leave that driver out. Against the
+clock edge at the block's clk_core pin, a vector stream input at SS may
+therefore arrive up to 356 + 296.8 = 652.8 ps late.
+
+``make handoff`` reads every file back in a fresh OpenROAD session that holds
+only the hand-off netlist, the kit's LEF and the Liberty of the file's corner.
+It fails on an error or on any message while the file is read, such as a port
+or pin that matches nothing or a command that the reader lacks. In the
+development run on the r09 layout all six files read cleanly. Read on the
+final layout with the SS parasitics, func_ss.sdc gave the same worst setup and
+hold slack as constraints/func.sdc (17.52 ps and 25.04 ps), and the same setup
+and hold slack at vec_tvalid, cfg_awvalid, res_tready, vec_tready, res_tvalid
+and cfg_rdata[3].
+
+Power
+=====
+
+``make handoff`` writes two power reports, douz_gme_power_full_load.rpt and
+douz_gme_power_idle.rpt. Both are computed at TT (0.70 V, 25 C) in the func
+mode, on the final layout with the TT parasitics and propagated clocks, from
+the switching activity of the testbench's workload run (``+test=workload``)
+on the final netlist. The full-load window is the first pass of the first
+six-pass fit. In the idle window the clocks run with no fit, no vector traffic
+and no result frame. The testbench prints both windows. The activity is the
+SAIF of each window that the own power check records (``make own_power``,
+in the power folder of OWN_DIR). ``make signoff`` runs that check before the
+hand-off, so the workload is simulated once. Run alone, ``make handoff``
+starts the check where no run of the final netlist is found, and stops with a
+message where a run left no activity.
+
+Each report states at its top the corner, the mode, the layout, the activity
+file, the run (testbench, options, netlist, seed and log) and the window in
+ns. It then gives the standard cells by clock network, registers and
+combinational logic, the root-gated share, the RAMs, the block and the idle
+figures against full load. The root-gated share is the power behind the four
+root clock gates u_gate_pipe.u_icg, u_gate_solver.u_icg, u_gate_writer.u_icg
+and u_gate_result.u_icg. It holds each gate's gated clock net (the gate's
+switching power), the clock tree below the gate and the registers that it
+clocks. The tree is traced from each gate's output through every cell whose
+outputs are all clocks. No RAM is clocked behind a gate.
+
+The figures of the development run on the r09 layout are given in the
+following table, in mW. The own power check of the same run gave the same
+standard-cell figures within rounding (``power: PASS idle 2.035 mW is 10.2% of
+full load 20.035 mW``).
+
+==========================  =========  =======  ==========
+Part                        Full load  Idle     Idle share
+==========================  =========  =======  ==========
+Clock network                   3.988    1.005
+Registers                       8.014    0.726
+Combinational logic             8.034    0.303
+Standard cells                 20.036    2.035  10.2%
+Root-gated share               10.317    0.067  0.7%
+RAMs (estimate)                28.403   28.393  100.0%
+Block (estimate)               48.438   30.428  62.8%
+==========================  =========  =======  ==========
+
+Idle standard-cell power is 10.2% of full load, against the specification's
+limit of 15%. Behind the four gates sit 9,538 registers and 427 tree cells,
+51.5% of the standard-cell power at full load. Their power falls to 0.067 mW
+in idle, and what remains is the ungated part of the clock tree with its
+registers, and leakage.
+
+The RAM figures are estimates, because they rest on the RAMs' typical-only
+Liberty views. Both views give every RAM the same energy for each clock edge
+and the same leakage, and the RAM clocks run in idle, so the RAM power hardly
+changes between the windows.
+
+``make handoff`` reads both reports back and fails on a missing report, a
+missing header line or section, or a figure that is not a number.
+
 Test
 ====
 
@@ -220,8 +344,8 @@ Estimates and open items
 The RAM macros (fakeram7_2048x39 and fakeram7_256x256) have a typical timing
 view only, which serves every corner with a 10% derate. Every figure that rests
 on a path through a RAM is therefore an estimate. This includes the latest
-clk_core insertion delay (the weight RAM's clock pin) and the timing models'
-arcs through the RAMs. The RAMs' own insides are not traced by LVS.
+clk_core insertion delay (the weight RAM's clock pin), the timing models'
+arcs through the RAMs and the RAM power of section 9. The RAMs' own insides are not traced by LVS.
 
 The following items are open on the layout from which the views were written.
 

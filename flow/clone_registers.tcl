@@ -7,6 +7,11 @@ load_design $::env(RESULTS_DIR)/2_place.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set inserted [dict create]
+set original [dict create]
+foreach inst [$block getInsts] {
+    dict set original [$inst getName] [concat [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
 estimate_parasitics -placement
 
 proc plain_name {inst} {
@@ -36,7 +41,8 @@ proc fanout_tree {net parity depth} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set output [$inst findITerm Y]
-        if {[regexp {^(BUF|HB|INV)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        if {[regexp {^(BUF|HB|INV)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"
+            && ![dict exists $::inserted [$inst getName]]} {
             if {[$inst isDoNotTouch]} {
                 set tree_ok 0
             }
@@ -62,6 +68,10 @@ proc register_loads {inst} {
     return [expr {$tree_ok ? $loads : {}}]
 }
 
+proc ps {slack} {
+    expr {$slack >= 1e8 ? "-" : [format %.1f $slack]}
+}
+
 proc center {iterm} {
     set box [[$iterm getInst] getBBox]
     list [$box xCenter] [$box yCenter]
@@ -70,9 +80,9 @@ proc center {iterm} {
 # ----------------------------------------------------------------------------
 # Candidates
 # ----------------------------------------------------------------------------
-# The named broadcast registers are always copied. Any other register is
-# copied where its fanout is high and placed timing through it is short,
-# unless the path into it is short too, since copies load its D net.
+# The named broadcast registers are always tried. Any other register is tried
+# where its fanout is high and placed timing through it is short, unless the
+# path into it is short too, since copies load its D net.
 set candidates {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -98,7 +108,7 @@ foreach inst [$block getInsts] {
     }
 }
 set candidates [lsort -integer -decreasing -index 0 $candidates]
-puts "clone_registers: [llength $candidates] registers to copy"
+puts "clone_registers: [llength $candidates] registers to try"
 
 set wns_before [sta::worst_slack_cmd max]
 set tns_before [sta::total_negative_slack_cmd max]
@@ -172,6 +182,54 @@ proc split_loads {points count origin} {
 }
 
 # ----------------------------------------------------------------------------
+# Slack through a register
+# ----------------------------------------------------------------------------
+# The D side is the worst path into D of the register or any copy, together
+# with the worst paths through the drivers of D and of the scan input, which
+# the copies load. The QN side is the worst path out of the register or any
+# copy.
+proc pin_slack {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return 1e9
+    }
+    set slack [get_property $pin slack_max]
+    expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}
+}
+
+proc side_slacks {names drivers} {
+    set data 1e9
+    set output 1e9
+    foreach name $names {
+        set data [expr {min($data, [pin_slack $name/D])}]
+        set output [expr {min($output, [pin_slack $name/QN])}]
+    }
+    foreach driver $drivers {
+        set data [expr {min($data, [pin_slack $driver])}]
+    }
+    list $data $output
+}
+
+# The drivers of D and of the scan input, whose functional paths the copies load
+proc driver_pin {inst} {
+    set pins {}
+    foreach pin {D SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+        lappend pins "[plain_name [$driver getInst]]/[[$driver getMTerm] getName]"
+    }
+    return $pins
+}
+
+# The QN side must gain. The D side may lose only slack above CLONE_SLACK,
+# which no placed path needs.
+proc gains {before after {least 0}} {
+    lassign $before data output
+    lassign $after new_data new_output
+    expr {$new_output > $output + $least && $new_data >= min($data, $::env(CLONE_SLACK))}
+}
+
+# ----------------------------------------------------------------------------
 # Copies
 # ----------------------------------------------------------------------------
 # Each copy takes the register's D, CLK, SI and SE nets, so that it holds the
@@ -179,22 +237,39 @@ proc split_loads {points count origin} {
 # next SI of the chain and the register's own hold feedback stay on the
 # register itself. A copy stands between its loads' centre and the D driver,
 # CLONE_PULL of the way to the driver.
+#
+# A register is copied only where its copies gain slack on the QN side and
+# leave the worst of both sides no lower. Until the end of the stage, the old
+# fanout tree stays in place, cut off, so that a copy that loses can be undone.
 set inverter [$db findMaster $::env(CLONE_INVERTER)]
 set results {}
-set added_registers 0
-set added_inverters 0
-set removed 0
-foreach candidate $candidates {
-    lassign $candidate stage name inst fanout copies slack
-    set loads [register_loads $inst]
-    if {![llength $loads]} {
-        puts "clone_registers: $name skipped, its fanout tree reaches a port or a fixed cell"
-        continue
-    }
-    set cells $tree_cells
+set accepted {}
+set undo {}
+
+proc clone_register {inst loads cells copies {stronger 0}} {
+    global block db inverter
+    set edits [dict create loads {} tree {} added {} nets {} master [[$inst getMaster] getName] \
+        location [$inst getLocation] orient [$inst getOrient]]
 
     set data_net [[$inst findITerm D] getNet]
     set driver [$data_net getFirstOutput]
+
+    # On a second try the D driver takes the next drive strength of its kind
+    if {$stronger && $driver ne "NULL"} {
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(.*x)(\d+)(_ASAP7_75t_\w+)$} $master -> head drive tail]} {
+            for {set size [expr {$drive + 1}]} {$size <= $drive + 4} {incr size} {
+                set bigger [$db findMaster $head$size$tail]
+                set barred [lmap pattern $::env(DONT_USE_CELLS) { string match $pattern $head$size$tail }]
+                if {$bigger ne "NULL" && 1 ni $barred} {
+                    dict set edits driver [list $cell $master $head$size$tail]
+                    $cell swapMaster $bigger
+                    break
+                }
+            }
+        }
+    }
     set box [$inst getBBox]
     set driver_at [list [$box xCenter] [$box yCenter]]
     set driver_inst ""
@@ -229,19 +304,39 @@ foreach candidate $candidates {
         }
     }
 
-    # Old buffers and inverters go first
-    set tree_nets [lmap cell $cells { [$cell findITerm Y] getNet }]
+    # The old tree is cut off from the register and its loads
     foreach load $loads {
-        [lindex $load 0] disconnect
+        set iterm [lindex $load 0]
+        dict lappend edits loads [list $iterm [$iterm getNet]]
+        $iterm disconnect
     }
     foreach cell $cells {
-        odb::dbInst_destroy $cell
-        incr removed
+        set input [$cell findITerm A]
+        dict lappend edits tree [list $input [$input getNet]]
+        $input disconnect
     }
-    foreach net [lsort -unique $tree_nets] {
-        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-            odb::dbNet_destroy $net
-        }
+
+    # The copies' scan inputs hang on one buffer beside the register, so that
+    # the previous register of the chain carries no more load in functional
+    # mode. Where the path into D has room, the copies' D inputs hang on a
+    # buffer at the driver too, which spares the driver's other paths.
+    set isolated [dict create]
+    set copy_count [expr {[llength $seeds] - 1}]
+    set buffer_master [$db findMaster $::env(CLONE_BUFFER)]
+    foreach {pin at} [list SI [list [$box xCenter] [$box yCenter]] D $driver_at] {
+        set source [$inst findITerm $pin]
+        if {$copy_count < 1 || $source eq "NULL" || [$source getNet] eq "NULL"} continue
+        if {$pin eq "D" && [pin_slack "[plain_name $inst]/D"] < $::env(CLONE_D_BUFFER_SLACK)} continue
+        set cell [odb::dbInst_create $block $buffer_master "[$inst getName]_clone_[string tolower $pin]"]
+        dict set ::inserted [$cell getName] 1
+        dict lappend edits added $cell
+        [$cell findITerm A] connect [$source getNet]
+        set net [odb::dbNet_create $block "[$inst getName]_clone_[string tolower $pin]_y"]
+        dict lappend edits nets $net
+        [$cell findITerm Y] connect $net
+        $cell setLocation [expr {int([lindex $at 0])}] [expr {int([lindex $at 1])}]
+        $cell setPlacementStatus PLACED
+        dict set isolated $pin $net
     }
 
     set output_net [[$inst findITerm QN] getNet]
@@ -257,16 +352,22 @@ foreach candidate $candidates {
             incr copy_index
             set copy_name "[$inst getName]_clone$copy_index"
             set register [odb::dbInst_create $block [$inst getMaster] $copy_name]
+            dict lappend edits added $register
             foreach pin {D CLK SI SE} {
                 set source [$inst findITerm $pin]
                 if {$source ne "NULL" && [$source getNet] ne "NULL"} {
                     [$register findITerm $pin] connect [$source getNet]
                 }
             }
+            foreach pin {D SI} {
+                if {[dict exists $isolated $pin]} {
+                    [$register findITerm $pin] connect [dict get $isolated $pin]
+                }
+            }
             set net [odb::dbNet_create $block "${copy_name}_q"]
+            dict lappend edits nets $net
             [$register findITerm QN] connect $net
             lappend register_names $copy_name
-            incr added_registers
         }
 
         # Drive strength by the group's size
@@ -296,50 +397,228 @@ foreach candidate $candidates {
                     set cell_name "[$inst getName]_inv"
                 }
                 set cell [odb::dbInst_create $block $inverter $cell_name]
+                dict set ::inserted [$cell getName] 1
+                dict lappend edits added $cell
                 [$cell findITerm A] connect $net
                 set inverted_net [odb::dbNet_create $block "${cell_name}_y"]
+                dict lappend edits nets $inverted_net
                 [$cell findITerm Y] connect $inverted_net
                 lassign [lindex $seeds $k] x y
                 $cell setLocation [expr {int($x)}] [expr {int($y)}]
                 $cell setPlacementStatus PLACED
-                incr added_inverters
             }
             $iterm connect $inverted_net
         }
     }
-    lappend results [list $name $fanout [llength $register_names] $slack $register_names]
+    dict set edits names $register_names
+    return $edits
 }
-global_connect
-puts "clone_registers: $added_registers copies, $added_inverters inverters, $removed buffers and inverters removed"
+
+# Loads and the old tree go back to their nets. Buffers that timing repair
+# put on the copies' nets are left without loads and removed with them.
+proc undo_copies {inst edits} {
+    global db
+    # A load that was another register's inserted buffer may be gone already
+    foreach entry [dict get $edits loads] {
+        lassign $entry iterm net
+        if {[catch {$iterm disconnect}]} continue
+        $iterm connect $net
+    }
+    foreach entry [dict get $edits tree] {
+        lassign $entry iterm net
+        $iterm connect $net
+    }
+    set nets [lmap net [dict get $edits nets] { $net getName }]
+    foreach cell [dict get $edits added] {
+        dict unset ::inserted [$cell getName]
+        odb::dbInst_destroy $cell
+    }
+    if {[dict exists $edits driver]} {
+        lassign [dict get $edits driver] cell master bigger
+        if {[[$cell getMaster] getName] eq $bigger} {
+            $cell swapMaster [$db findMaster $master]
+        }
+    }
+    $inst swapMaster [$db findMaster [dict get $edits master]]
+    $inst setLocation {*}[dict get $edits location]
+    $inst setOrient [dict get $edits orient]
+    remove_dangling $nets
+}
+
+proc remove_dangling {names} {
+    global block
+    while {[llength $names]} {
+        set next {}
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set cell [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} continue
+                set output [[$cell findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend next [$output getName]
+                }
+                odb::dbInst_destroy $cell
+            }
+            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                odb::dbNet_destroy $net
+            }
+        }
+        set names $next
+    }
+}
+
+set baseline [dict create]
+foreach candidate $candidates {
+    lassign $candidate stage name inst fanout copies slack
+    dict set baseline $name [side_slacks [list $name] [driver_pin $inst]]
+}
+
+foreach candidate $candidates {
+    lassign $candidate stage name inst fanout copies slack
+    set loads [register_loads $inst]
+    if {![llength $loads]} {
+        lappend results [list $name $fanout 1 [dict get $baseline $name] {} "fanout tree reaches a port or a fixed cell"]
+        continue
+    }
+    set cells $tree_cells
+    set driver [driver_pin $inst]
+    set before [side_slacks [list $name] $driver]
+
+    set edits [clone_register $inst $loads $cells $copies]
+    estimate_parasitics -placement
+    set after [side_slacks [dict get $edits names] $driver]
+
+    # Copies that gain on QN but cost the D side more than it can give are
+    # tried once more with a stronger D driver
+    if {![gains $before $after $::env(CLONE_MIN_GAIN)]
+        && [lindex $after 1] > [lindex $before 1] + $::env(CLONE_MIN_GAIN)} {
+        undo_copies $inst $edits
+        set edits [clone_register $inst $loads $cells $copies 1]
+        estimate_parasitics -placement
+        set after [side_slacks [dict get $edits names] $driver]
+    }
+    if {[gains $before $after $::env(CLONE_MIN_GAIN)]} {
+        lappend accepted [list $name $inst $fanout $edits $cells]
+    } else {
+        undo_copies $inst $edits
+        estimate_parasitics -placement
+        lappend results [list $name $fanout 1 [dict get $baseline $name] $after "copies lose on the placed database"]
+    }
+}
+puts "clone_registers: [llength $accepted] of [llength $candidates] registers copied"
 
 # ----------------------------------------------------------------------------
 # Repair and legalize
 # ----------------------------------------------------------------------------
+# Only new, resized and moved cells move, so that paths away from the copies
+# keep their placed wires.
+proc legalize {} {
+    global block original
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original $name]
+            && [dict get $original $name] eq [concat [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+global_connect
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-detailed_placement
-improve_placement
+legalize
+
+# Copies that lose once legalized and repaired are undone too, until none is
+# left
+set kept $accepted
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set losers {}
+    set winners {}
+    foreach entry $kept {
+        lassign $entry name inst fanout edits cells
+        set after [side_slacks [dict get $edits names] [driver_pin $inst]]
+        if {![gains [dict get $baseline $name] $after]} {
+            lappend losers [list $entry $after]
+        } else {
+            lappend winners $entry
+        }
+    }
+    if {![llength $losers]} break
+    foreach loser $losers {
+        lassign $loser entry after
+        lassign $entry name inst fanout edits cells
+        undo_copies $inst $edits
+        lappend results [list $name $fanout 1 [dict get $baseline $name] $after "copies lose once legalized"]
+    }
+    set kept $winners
+    legalize
+}
+
+# The old trees of the kept copies go
+set added_registers 0
+set removed 0
+foreach entry $kept {
+    lassign $entry name inst fanout edits cells
+    set nets {}
+    foreach cell $cells {
+        lappend nets [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        incr removed
+    }
+    foreach net [lsort -unique $nets] {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+    incr added_registers [expr {[llength [dict get $edits names]] - 1}]
+}
+puts "clone_registers: [llength $kept] registers kept with $added_registers copies, $removed buffers and inverters removed"
+
+global_connect
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+legalize
 check_placement -verbose
+
+estimate_parasitics -placement
+foreach entry $kept {
+    lassign $entry name inst fanout edits cells
+    lappend results [list $name $fanout [llength [dict get $edits names]] [dict get $baseline $name] \
+        [side_slacks [dict get $edits names] [driver_pin $inst]] ""]
+}
 
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
 set report [open $::env(RESULTS_DIR)/reports/clones.txt w]
 puts $report "# Register copies of douz_gme, generated by flow/clone_registers.tcl"
-puts $report "# Slack in ps at SS with ideal clocks and placement parasitics, worst"
-puts $report "# path through the register (after: through the worst of its copies)."
+puts $report "# Slack in ps at SS with ideal clocks and placement parasitics, before and after"
+puts $report "# the copy stage. D: worst path into D of the register or a copy, or through"
+puts $report "# the drivers of D and of the scan input. QN: worst path out of the register"
+puts $report "# or a copy. A register with a note was left uncopied: its after columns give"
+puts $report "# the slack that its copies reached when tried."
 puts $report [format "# wns %.1f -> %.1f ps, tns %.1f -> %.1f ps" \
     [sta::time_sta_ui $wns_before] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui $tns_before] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $report [format "%-52s %6s %6s %9s %9s" register fanout copies before after]
-foreach result $results {
-    lassign $result name fanout copies slack names
-    set after 1e9
-    foreach copy $names {
-        set after [expr {min($after, [qn_slack [$block findInst $copy]])}]
+puts $report [format "%-44s %6s %6s %8s %8s %8s %8s  %s" register fanout copies D_before QN_before D_after QN_after note]
+foreach result [lsort -index 0 $results] {
+    lassign $result name fanout count before after note
+    lassign $before data output
+    if {$after eq ""} {
+        set after {1e9 1e9}
     }
-    puts $report [format "%-52s %6d %6d %9.1f %9.1f" $name $fanout $copies $slack $after]
+    lassign $after new_data new_output
+    puts $report [format "%-44s %6d %6d %8s %8s %8s %8s  %s" $name $fanout $count \
+        [ps $data] [ps $output] [ps $new_data] [ps $new_output] $note]
 }
 close $report
 

@@ -100,7 +100,9 @@ export MAX_WIRE_LENGTH        = 150
 # Register copies
 # ----------------------------------------------------------------------------
 # The parameter, reciprocal and weight registers broadcast to the projection,
-# the residual and every lane, and are copied on the placed database.
+# the residual and every lane. They and other high-fanout registers are copied
+# on the placed database where the copies gain placed slack on the QN side and
+# cost the D side none below CLONE_SLACK (ps).
 export CLONE_REGISTERS        = u_solver.param* u_solver.recip_t2* u_resid.weight_p14* \
                                 u_resid.weight_p15* u_resid.weight_phase_p15*
 export CLONE_MIN_FANOUT       = 64
@@ -108,6 +110,9 @@ export CLONE_SLACK            = 30
 export CLONE_FANOUT           = 16
 export CLONE_MAX_COPIES       = 12
 export CLONE_PULL             = 0.3
+export CLONE_MIN_GAIN         = 1
+export CLONE_BUFFER           = BUFx2_ASAP7_75t_SL
+export CLONE_D_BUFFER_SLACK   = 60
 export CLONE_INVERTER         = INVx3_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
@@ -126,8 +131,11 @@ export BALANCE_CLOCK          = clk_cfg
 export BALANCE_REFERENCE      = clk_core
 export BALANCE_BUFFER         = BUFx2_ASAP7_75t_L
 export BALANCE_TOLERANCE      = 9
-export SETUP_MARGIN           = 10
-export HOLD_MARGIN            = 12
+# Sign-off slack follows the repair margins: with the copy stage of run r11,
+# 10 and 12 ps left +27.1 ps of setup and +10.0 ps of hold, 14 and 14 ps left
+# +34.4 and +12.8 ps.
+export SETUP_MARGIN           = 14
+export HOLD_MARGIN            = 14
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 8
 

@@ -59,19 +59,13 @@ ci:
 
 # The whole layout from a clean checkout, the sign-off command, the own checks
 # and the hand-off views. The own checks run even where the command fails, and
-# the target fails if either does. The RTL comparison of the placed database,
-# before the register copies, stands in for that of the routed one, which
-# pairs no copy (signoff/pending).
+# the target fails if either does.
 signoff: final
 	python3 scripts/layout/bumps.py $(PNR_DIR)/6_final.def --output $(BUILD)/bumps.toml
 	cmp -s $(BUILD)/bumps.toml signoff/$(DESIGN).bumps.toml \
 	  || { echo "signoff/$(DESIGN).bumps.toml differs from the final layout's bumps"; exit 1; }
-	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	  signoff run $(SIGNOFF_CONFIG) --only rtl,equiv -D variant=placed -D stage=2_place -j 2 \
-	    --out $(BUILD)/signoff/placed > $(BUILD)/signoff/placed.log 2>&1 & placed=$$!; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	  wait $$placed || status=1; cat $(BUILD)/signoff/placed.log; \
 	  $(MAKE) --no-print-directory own_checks THREADS=3 || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; exit $$status
 

@@ -9,9 +9,8 @@ design  = "design.json"
 # second clk_core edge
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The layout stage under judgement. The variant "placed" (-D variant=placed
-# -D stage=2_place) is the placed database before the register copies, on
-# which the RTL comparison stands in for the routed one.
+# The layout stage under judgement; -D variant=placed -D stage=2_place judges
+# the placed database before the register copies.
 [vars]
 variant = "routed"
 stage  = "6_final"

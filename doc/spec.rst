@@ -77,7 +77,9 @@ Pass, workload                 17,698      25,858
 =============================  ==========  ==========
 
 ``LANES`` is therefore 8 and K is 3, which is the default of the top level.
-Both counts are well above the planned 50,000 cells. The solver's 8 x 9 matrix
+Both counts are well above the planned 50,000 cells, so the planned size is
+corrected to about 64,000 synthesized cells at ``LANES`` = 8, the smallest lane
+count that the accumulator slots accept. The solver's 8 x 9 matrix
 of 48-bit words is 3,456 flops, each with an enable multiplexer, which comes to
 about 21,500 cells, and the datapath takes about 34,000 cells at 8 lanes. The
 outline is sized from the synthesized area (section 9.1), and the fit still

@@ -33,8 +33,10 @@ R1   A core reset in idle after      high      While the internal reset is     r
      so its beat counter keeps                 length covers the               field that must match the model.
      3,000 and the next field is               synchroniser, the enable        Four-state reset simulation:
      stored 3,000 places off. From             register, the gate and one      every control output known after
-     a random start, res_tvalid can            gated edge.                     reset from an all-unknown start
-     leave reset high.
+     a random start, res_tvalid can            gated edge.                     reset from an all-unknown start.
+     leave reset high.                                                         Gate bench: every root gate
+                                                                               passes each edge that follows
+                                                                               one seeing the internal reset
 
 R2   A core reset at beat 3,000, or  high      A field ends on vec_tlast. An   framing: vec_tlast early, late
      one beat lost upstream.                   early or missing vec_tlast      and missing, each followed by a
@@ -58,9 +60,10 @@ R4   The kit's SRAM models OR each   high      The project's own model of      w
 
 R5   vec_tready is high in idle and  high      The handshake and the input     back_to_back: beats with gaps
      beat 0 completes one edge                 register run on the ungated     long enough for every root gate
-     before the writer's gated                 clock, and the writer's gate    to close, and random short gaps
-     clock starts, so the beat is              is enabled by the input
-     lost.                                     register's valid bit.
+     before the writer's gated                 clock, and the writer's gate    to close, and random short gaps.
+     clock starts, so the beat is              is enabled by the input         Gate bench: the writer's gate
+     lost.                                     register's valid bit.           passes exactly the edge after
+                                                                               each accepted beat
 
 R6   Every block rejected (a dark    medium    The solver checks the inlier    solver: a field with every block
      frame, or all intra or skip).             count and every pivot against   rejected, one with three inliers

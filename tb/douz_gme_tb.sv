@@ -3,6 +3,44 @@
 // ============================================================================
 `timescale 1ns/1ps
 
+// ============================================================================
+// Root clock gate edges
+// ============================================================================
+// The gate monitors of tb/douz_gme_gates.sv count the rising edges of each
+// root gate's output here. A build without them leaves every count at zero,
+// and the bench then makes no gate checks.
+package douz_gme_gates;
+
+  localparam int GATES  = 4;
+  localparam int PIPE   = 0;
+  localparam int SOLVER = 1;
+  localparam int WRITER = 2;
+  localparam int RESULT = 3;
+
+  int unsigned edges [GATES]    = '{default: 0};
+  int          monitors [GATES] = '{default: 0};
+  int          unmatched        = 0;
+
+  function automatic string instance_name(input int gate);
+    case (gate)
+      PIPE:    return "u_gate_pipe";
+      SOLVER:  return "u_gate_solver";
+      WRITER:  return "u_gate_writer";
+      default: return "u_gate_result";
+    endcase
+  endfunction
+
+  function automatic string gate_name(input int gate);
+    case (gate)
+      PIPE:    return "pipeline";
+      SOLVER:  return "solver";
+      WRITER:  return "writer";
+      default: return "result";
+    endcase
+  endfunction
+
+endpackage
+
 module douz_gme_tb;
 
   // ==========================================================================
@@ -966,6 +1004,7 @@ module douz_gme_tb;
     end
     if (res_beat == FRAME_BEATS - 1) begin
       last_choice = alt_match[0] ? 0 : 1;
+      gate_frame_done(expected_beat(slot, last_choice, 0)[63:0]);
       last_fit_cycles = core_cycle - exp_field_edge[slot];
       last_header_delay = exp_header_edge[slot] - exp_field_edge[slot];
       last_frame_edge = core_cycle;
@@ -1004,6 +1043,7 @@ module douz_gme_tb;
   always @(posedge clk_core) begin
     if (core_known) begin
       expire_events();
+      gate_check();
       if (core_in_reset) begin
         if (!core_reset_seen) begin
           core_reset_seen = 1'b1;
@@ -1023,6 +1063,250 @@ module douz_gme_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Root clock gate monitor
+  // ==========================================================================
+  // Each gate's edge count is read at the clk_core falling edge with the
+  // ports, so a sample tells whether the gate passed the rising edge just
+  // before it. The core monitor judges it at the next rising edge, before it
+  // takes that edge's beats into account.
+  localparam int PASS_READ   = 3 * BEATS;
+  localparam int PASS_DRAIN  = 32;
+  localparam int RESULT_LEAD = 8;
+
+  localparam int RULE_IDLE          = 0;
+  localparam int RULE_RESET         = 1;
+  localparam int RULE_WRITER_STRAY  = 2;
+  localparam int RULE_WRITER_MISSED = 3;
+  localparam int RULE_RESULT_MISSED = 4;
+  localparam int RULE_RESULT_EARLY  = 5;
+  localparam int RULE_OVERLAP       = 6;
+  localparam int RULE_DOUBLE        = 7;
+  localparam int RULES              = 8;
+
+  bit          gates_seen;
+  bit          gate_rose [douz_gme_gates::GATES];
+  bit          gate_double [douz_gme_gates::GATES];
+  int unsigned gate_count_last [douz_gme_gates::GATES];
+  int unsigned gate_window_start [douz_gme_gates::GATES];
+  int          gate_faults [douz_gme_gates::GATES][RULES];
+  int          gate_step;
+  bit          gate_reset_d1;
+  bit          gate_reset_d2;
+  bit          vec_taken_d1;
+  bit          vec_taken_d2;
+  bit          res_taken_d1;
+  int          res_last_step;
+  bit          frame_offered;
+  int          result_lead;
+  int          result_lead_max;
+  int unsigned pipe_edges;
+  int unsigned solver_edges;
+  int          fit_passes;
+  int          fits_received;
+
+  initial begin
+    gates_seen = 1'b0;
+    for (int g = 0; g < douz_gme_gates::GATES; g++) begin
+      gate_rose[g] = 1'b0;
+      gate_double[g] = 1'b0;
+      gate_count_last[g] = 0;
+      gate_window_start[g] = 0;
+      for (int r = 0; r < RULES; r++) gate_faults[g][r] = 0;
+    end
+    gate_step = 0;
+    gate_reset_d1 = 1'b1;
+    gate_reset_d2 = 1'b1;
+    vec_taken_d1 = 1'b0;
+    vec_taken_d2 = 1'b0;
+    res_taken_d1 = 1'b0;
+    res_last_step = -1000;
+    frame_offered = 1'b0;
+    result_lead = 0;
+    result_lead_max = 0;
+    pipe_edges = 0;
+    solver_edges = 0;
+    fit_passes = 0;
+    fits_received = 0;
+  end
+
+  always @(negedge clk_core) begin
+    for (int g = 0; g < douz_gme_gates::GATES; g++) begin
+      gate_rose[g] = douz_gme_gates::edges[g] != gate_count_last[g];
+      gate_double[g] = douz_gme_gates::edges[g] - gate_count_last[g] > 1;
+      gate_count_last[g] = douz_gme_gates::edges[g];
+    end
+  end
+
+  function automatic string gate_label(input int gate);
+    return $sformatf("root clock gate %s (%s)", douz_gme_gates::instance_name(gate), douz_gme_gates::gate_name(gate));
+  endfunction
+
+  function automatic string rule_text(input int rule);
+    case (rule)
+      RULE_IDLE:          return "rising edge with no fit in flight";
+      RULE_RESET:         return "closed during the core reset";
+      RULE_WRITER_STRAY:  return "rising edge with no beat in the input register";
+      RULE_WRITER_MISSED: return "no rising edge after an accepted beat";
+      RULE_RESULT_MISSED: return "no rising edge at an accepted result beat";
+      RULE_RESULT_EARLY:  return "open too long before a frame header";
+      RULE_OVERLAP:       return "rising edge in the same cycle as the solver gate";
+      default:            return "more than one rising edge in a clk_core cycle";
+    endcase
+  endfunction
+
+  // The first break of a rule fails the run, and later ones are counted.
+  task automatic gate_fault(input int gate, input int rule, input string detail);
+    gate_faults[gate][rule]++;
+    if (gate_faults[gate][rule] == 1) fail({gate_label(gate), ": ", rule_text(rule), detail});
+  endtask
+
+  // Every gate needs exactly one monitor, or none in a build without them.
+  task automatic gate_monitors_check();
+    int attached;
+    attached = 0;
+    for (int g = 0; g < douz_gme_gates::GATES; g++) attached += douz_gme_gates::monitors[g];
+    if (attached == 0 && douz_gme_gates::unmatched == 0) begin
+      $display("root clock gates: no gate monitor in this build, gate checks not made");
+      return;
+    end
+    for (int g = 0; g < douz_gme_gates::GATES; g++) begin
+      if (douz_gme_gates::monitors[g] != 1) begin
+        fail($sformatf("%s has %0d monitors, expected 1", gate_label(g), douz_gme_gates::monitors[g]));
+      end
+    end
+    if (douz_gme_gates::unmatched != 0) begin
+      fail($sformatf("%0d clock gate cells match no root gate name", douz_gme_gates::unmatched));
+    end
+    gates_seen = 1'b1;
+  endtask
+
+  // Called at each clk_core edge n + 1, with the gates' edges at edge n. A
+  // gate follows its enable register again from the second edge after the
+  // last one that sees the internal reset.
+  task automatic gate_check();
+    bit settled;
+    bit fit_open;
+    gate_step++;
+    settled = !gate_reset_d1 && !gate_reset_d2;
+    fit_open = exp_completed != exp_popped;
+    if (gates_seen) begin
+      for (int g = 0; g < douz_gme_gates::GATES; g++) begin
+        if (gate_double[g]) gate_fault(g, RULE_DOUBLE, "");
+      end
+
+      // every gate open on the edge after one that sees the internal reset
+      if (gate_reset_d2) begin
+        for (int g = 0; g < douz_gme_gates::GATES; g++) begin
+          if (!gate_rose[g]) gate_fault(g, RULE_RESET, "");
+        end
+      end
+
+      if (settled) begin
+        // pipeline and solver only while a fit is in flight, never together
+        if (gate_rose[douz_gme_gates::PIPE] && !fit_open) begin
+          gate_fault(douz_gme_gates::PIPE, RULE_IDLE, "");
+        end
+        if (gate_rose[douz_gme_gates::SOLVER] && !fit_open) begin
+          gate_fault(douz_gme_gates::SOLVER, RULE_IDLE, "");
+        end
+        if (gate_rose[douz_gme_gates::PIPE] && gate_rose[douz_gme_gates::SOLVER]) begin
+          gate_fault(douz_gme_gates::PIPE, RULE_OVERLAP, "");
+        end
+        pipe_edges += gate_rose[douz_gme_gates::PIPE];
+        solver_edges += gate_rose[douz_gme_gates::SOLVER];
+
+        // writer exactly one edge after each accepted beat
+        if (gate_rose[douz_gme_gates::WRITER] && !vec_taken_d2) begin
+          gate_fault(douz_gme_gates::WRITER, RULE_WRITER_STRAY, "");
+        end
+        if (!gate_rose[douz_gme_gates::WRITER] && vec_taken_d2) begin
+          gate_fault(douz_gme_gates::WRITER, RULE_WRITER_MISSED, "");
+        end
+
+        // result at every accepted beat, and from shortly before a header
+        // until the second edge after the last beat
+        if (!gate_rose[douz_gme_gates::RESULT] && res_taken_d1) begin
+          gate_fault(douz_gme_gates::RESULT, RULE_RESULT_MISSED, "");
+        end
+        if (gate_rose[douz_gme_gates::RESULT] && !frame_offered && gate_step - 1 - res_last_step >= 2) begin
+          if (!fit_open) gate_fault(douz_gme_gates::RESULT, RULE_IDLE, "");
+          result_lead++;
+        end
+      end
+    end
+
+    // state for the next edge
+    gate_reset_d2 = gate_reset_d1;
+    gate_reset_d1 = core_in_reset;
+    vec_taken_d2 = vec_taken_d1;
+    vec_taken_d1 = !core_in_reset && s_vec_tvalid && s_vec_tready;
+    res_taken_d1 = !core_in_reset && s_res_tvalid && s_res_tready;
+    if (core_in_reset) begin
+      frame_offered = 1'b0;
+      result_lead = 0;
+    end else if (s_res_tvalid && !frame_offered) begin
+      frame_offered = 1'b1;
+      if (result_lead > result_lead_max) result_lead_max = result_lead;
+      if (gates_seen && result_lead > RESULT_LEAD) begin
+        gate_fault(douz_gme_gates::RESULT, RULE_RESULT_EARLY,
+                   $sformatf(" (%0d rising edges before it was offered, at most %0d)", result_lead, RESULT_LEAD));
+      end
+      result_lead = 0;
+    end
+    if (res_taken_d1) begin
+      res_last_step = gate_step;
+      if (s_res_tlast) frame_offered = 1'b0;
+    end
+  endtask
+
+  // passes of each received frame, as its header gives them
+  task automatic gate_frame_done(input logic [63:0] header);
+    fit_passes += int'(header[18:16]);
+    fits_received++;
+  endtask
+
+  // a window in which no gate may pass an edge
+  task automatic gate_window_open();
+    for (int g = 0; g < douz_gme_gates::GATES; g++) gate_window_start[g] = douz_gme_gates::edges[g];
+  endtask
+
+  task automatic gate_window_close(input string window);
+    int unsigned count;
+    if (!gates_seen) return;
+    for (int g = 0; g < douz_gme_gates::GATES; g++) begin
+      count = douz_gme_gates::edges[g] - gate_window_start[g];
+      if (count != 0) fail($sformatf("%s passed %0d rising edges in %s", gate_label(g), count, window));
+    end
+  endtask
+
+  // Edge totals against the passes that the headers report. A pass reads
+  // 8,160 vectors at one every 3 cycles (8 lanes), and the pipeline gate
+  // closes at most PASS_DRAIN cycles after its read ends. A fit of P passes
+  // runs 1 + 2 P solver operations. The totals are judged only where no core
+  // reset followed the first, so that every fit has sent its frame.
+  task automatic gate_summary();
+    if (!gates_seen) return;
+    $display("root clock gate edges: pipeline %0d, solver %0d, writer %0d, result %0d; %0d fits of %0d passes; longest result lead %0d cycles",
+             douz_gme_gates::edges[douz_gme_gates::PIPE], douz_gme_gates::edges[douz_gme_gates::SOLVER],
+             douz_gme_gates::edges[douz_gme_gates::WRITER], douz_gme_gates::edges[douz_gme_gates::RESULT],
+             fits_received, fit_passes, result_lead_max);
+    for (int g = 0; g < douz_gme_gates::GATES; g++) begin
+      for (int r = 0; r < RULES; r++) begin
+        if (gate_faults[g][r] > 1) $display("%s: %s, %0d times in all", gate_label(g), rule_text(r), gate_faults[g][r]);
+      end
+    end
+    if (core_reset_count != 1) return;
+    if (pipe_edges < fit_passes * PASS_READ || pipe_edges > fit_passes * (PASS_READ + PASS_DRAIN)) begin
+      fail($sformatf("%s passed %0d rising edges after the first reset, expected %0d to %0d for %0d passes", gate_label(douz_gme_gates::PIPE),
+                     pipe_edges, fit_passes * PASS_READ, fit_passes * (PASS_READ + PASS_DRAIN), fit_passes));
+    end
+    if (solver_edges < fits_received + 2 * fit_passes) begin
+      fail($sformatf("%s passed %0d rising edges after the first reset, expected at least %0d", gate_label(douz_gme_gates::SOLVER),
+                     solver_edges, fits_received + 2 * fit_passes));
+    end
+  endtask
 
   // ==========================================================================
   // AXI4-Lite monitor
@@ -1484,6 +1768,7 @@ module douz_gme_tb;
     if (rng_state == 0) rng_state = 1;
     $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
     initial_reset();
+    gate_monitors_check();
     cfg_edge();
     case (test_name)
       "workload":     run_workload();
@@ -1499,6 +1784,7 @@ module douz_gme_tb;
       default:        fail({"unknown test ", test_name});
     endcase
     if (exp_popped != exp_pushed) fail("run ended with expected frames outstanding");
+    gate_summary();
     finish_run();
   end
 
@@ -1579,7 +1865,9 @@ module douz_gme_tb;
     // idle with clocks running
     core_wait(1000);
     idle_start = $realtime;
+    gate_window_open();
     core_wait(4000);
+    gate_window_close("the idle window");
     $display("FIGURE idle_start_ns %0.3f", idle_start);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
     read_all_registers();

@@ -87,6 +87,19 @@ names  = [
 reason = "reserved bits of the vector beat and of the 32-bit register write, with no function in the specification"
 
 # ----------------------------------------------------------------------------
+# Gate bench
+# ----------------------------------------------------------------------------
+# The design's bench again, with a monitor bound to every root clock gate cell,
+# which checks that each gate opens and closes as specified. It counts for
+# coverage and mutants only, since gate-level netlists keep no gate instance.
+[[extra_bench]]
+top       = "douz_gme_tb"
+files     = ["tb/douz_gme_tb.sv", "tb/douz_gme_gates.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+test=back_to_back +seed=3", "+test=solver", "+test=reset_core",
+             "+test=backpressure +seed=7"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

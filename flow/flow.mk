@@ -136,6 +136,8 @@ export BALANCE_TOLERANCE      = 9
 # +34.4 and +12.8 ps.
 export SETUP_MARGIN           = 14
 export HOLD_MARGIN            = 14
+export VT_RECOVER_SLACK       = 100
+export VT_RECOVER_FLOOR       = 50
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 8
 

@@ -5,16 +5,16 @@ douz_gme-routed,bench_idle_start_ns,285075
 douz_gme-routed,bench_load_end_ns,14663.7
 douz_gme-routed,bench_load_start_ns,7409.41
 douz_gme-routed,bench_pass_cycles,25858
-douz_gme-routed,cell_area_um2,10761.3
+douz_gme-routed,cell_area_um2,10646.6
 douz_gme-routed,core_area_um2,74930.8
 douz_gme-routed,die_area_um2,77334.3
-douz_gme-routed,excepted_endpoints,2804
+douz_gme-routed,excepted_endpoints,2420
 douz_gme-routed,exceptions,9
-douz_gme-routed,hold_slack_ns,0.010756
+douz_gme-routed,hold_slack_ns,0.012828
 douz_gme-routed,max_delays_ns,5.167
 douz_gme-routed,period_ns,0.889
-douz_gme-routed,power_mw,96.3951
-douz_gme-routed,setup_slack_ns,0.029844
+douz_gme-routed,power_mw,96.2806
+douz_gme-routed,setup_slack_ns,0.034374
 douz_gme-routed,synth_cells,63983
-douz_gme-routed,timed_endpoints,42625
-douz_gme-routed,wire_length_um,456499
+douz_gme-routed,timed_endpoints,40973
+douz_gme-routed,wire_length_um,453759

@@ -328,8 +328,11 @@ only waits for alignment rides in a stage beside real logic.
 
 The parameter registers (``param_a`` to ``param_h``) fan out to every
 projection multiplier, the threshold reciprocal to the ratio, and the weight
-and its phase bits to every lane. They are written once in the RTL. A script on the placed database clones them from placed timing and
-lists every clone with its slack before and after.
+and its phase bits to every lane. They are written once in the RTL. A script on the placed database copies them
+and other high-fanout registers from placed timing. A register keeps its
+copies only where they gain slack on the QN side and cost the D side no slack
+below 30 ps, and every register tried is listed with both slacks before and
+after.
 
 Solver
 ======
@@ -695,8 +698,8 @@ error when the netlist fills more than 52% of the core. The sign-off limits
 hold the die to at most 77,400 um2.
 
 Each field RAM is 20.33 x 166.6 um and the weight RAM 33.25 x 84.0 um. After
-the clock tree, the register copies and timing repair, run r03 reports
-40,949 um2 of cells and macros, 55% of the core.
+the clock tree, the register copies and timing repair, run r13 reports
+40,835 um2 of cells and macros, 54% of the core.
 
 Placement
 ---------

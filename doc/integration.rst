@@ -134,20 +134,23 @@ The block has two clocks, clk_core at 0.889 ns (1.125 GHz) and clk_cfg at
 1.778 ns (562.5 MHz). They must come from one source, phase aligned, with
 clk_cfg rising on every second rising edge of clk_core, because every path
 between them is timed as synchronous and no crossing has a synchroniser. The
-insertion delays of the final layout are given in the following table, from
-the clock pin to the registers' clock pins, early and late derates included.
-The earliest clk_core sinks are the enable registers of the root clock gates
-and the latest is the weight RAM. The port budgets count from the mean.
+insertion delays of the final layout (run r13) are given in the following
+table, from the clock pin to the registers' clock pins, early and late
+derates included. The mean is that of the sign-off timing sessions, with the
+clock pins driven as in section 7, and the least and greatest arrivals are
+from the project's clock report. The earliest clk_core sinks are the enable
+registers of the root clock gates and the latest are RAM clock pins. The port
+budgets count from the mean.
 
 ======  ========  =====================  ===================
 Corner  Clock     Mean at registers      Least to greatest
 ======  ========  =====================  ===================
-SS      clk_core  253.3 ps               74.5 to 322.1 ps
-SS      clk_cfg   281.5 ps               255.7 to 304.4 ps
-TT      clk_core  191.1 ps               58.2 to 241.8 ps
-TT      clk_cfg   204.3 ps               186.3 to 220.0 ps
-FF      clk_core  156.0 ps               48.5 to 197.0 ps
-FF      clk_cfg   160.0 ps               146.5 to 172.4 ps
+SS      clk_core  314.5 ps               142.9 to 377.0 ps
+SS      clk_cfg   337.4 ps               309.1 to 363.4 ps
+TT      clk_core  233.4 ps               105.3 to 285.3 ps
+TT      clk_cfg   244.6 ps               225.4 to 262.0 ps
+FF      clk_core  187.7 ps               83.7 to 235.0 ps
+FF      clk_cfg   191.0 ps               175.6 to 205.0 ps
 ======  ========  =====================  ===================
 
 The timing models carry the same trees as the min and max clock tree paths of
@@ -226,37 +229,35 @@ as the project's constraints at its corner. A file must be read with the parasit
 which the reference gets its arrival. The files propagate the clocks
 themselves.
 
-The references of the development run on the r09 layout are given in the
-following table, as each file's header lists them. The func and shift files
-of a corner have the same references. The register names change with the
-layout.
+The references of the release layout (run r13) are given in the following
+table, as each file's header lists them. The func and shift files of a corner
+have the same references. The register names change with the layout.
 
-======  ========  ========  =======================================================  ========  ========
-Corner  Clock     Mean      Reference register                                       Early     Late
-======  ========  ========  =======================================================  ========  ========
-SS      clk_core  275.3 ps  u_solver.u_matrix.entry[60][16]$_DFFE_PP_                253.8 ps  296.8 ps
-SS      clk_cfg   286.4 ps  u_cfg_regs.model_copy[164]$_DFFE_PP_                     266.1 ps  306.7 ps
-TT      clk_core  204.5 ps  u_solver.u_matrix.entry[54][26]$_DFFE_PP_                189.1 ps  219.9 ps
-TT      clk_cfg   207.6 ps  u_cfg_regs.model_copy[78]$_DFFE_PP_                      193.6 ps  221.7 ps
-FF      clk_core  164.7 ps  g_lane[0].u_lane.g_slot[2].g_used.acc_p16[13]$_DFFE_PP_  152.8 ps  176.5 ps
-FF      clk_cfg   162.3 ps  u_cfg_regs.c_thresh[37]$_DFFE_PP_                        151.3 ps  173.2 ps
-======  ========  ========  =======================================================  ========  ========
+======  ========  ========  ==============================================  ========  ========
+Corner  Clock     Mean      Reference register                              Early     Late
+======  ========  ========  ==============================================  ========  ========
+SS      clk_core  312.7 ps  u_monomial.coord_x_p14[0]$_DFF_P_               289.2 ps  336.3 ps
+SS      clk_cfg   336.8 ps  u_cfg_regs.c_thresh[13]$_DFFE_PP_               313.3 ps  360.3 ps
+TT      clk_core  231.8 ps  u_solver.u_matrix.entry[57][9]$_DFFE_PP_        214.0 ps  249.6 ps
+TT      clk_cfg   244.0 ps  u_cfg_regs.model_copy[187]$_DFFE_PP_            227.4 ps  260.6 ps
+FF      clk_core  186.3 ps  u_solver.u_matrix.entry[10][22]$_DFFE_PP_       172.4 ps  200.3 ps
+FF      clk_cfg   190.2 ps  u_cfg_regs.thresh[62]$_DFFE_PP_                 177.6 ps  202.8 ps
+======  ========  ========  ==============================================  ========  ========
 
-These means are 2 to 22 ps above those of section 5. The constraints drive the
-clock ports with the BUFx4_ASAP7_75t_L of section 7, and the timing models,
-from whose sessions section 5 is taken, leave that driver out. Against the
+These means differ from those of section 5 by less than 2 ps, since the
+hand-off session and the sign-off sessions compute them apart. Against the
 clock edge at the block's clk_core pin, a vector stream input at SS may
-therefore arrive up to 356 + 296.8 = 652.8 ps late.
+therefore arrive up to 356 + 336.3 = 692.3 ps late.
 
 ``make handoff`` reads every file back in a fresh OpenROAD session that holds
 only the hand-off netlist, the kit's LEF and the Liberty of the file's corner.
 It fails on an error or on any message while the file is read, such as a port
-or pin that matches nothing or a command that the reader lacks. In the
-development run on the r09 layout all six files read cleanly. Read on the
-final layout with the SS parasitics, func_ss.sdc gave the same worst setup and
-hold slack as constraints/func.sdc (17.52 ps and 25.04 ps), and the same setup
-and hold slack at vec_tvalid, cfg_awvalid, res_tready, vec_tready, res_tvalid
-and cfg_rdata[3].
+or pin that matches nothing or a command that the reader lacks. In run r13
+all six files read cleanly. In a development run on the earlier layout of r09,
+func_ss.sdc read with the SS parasitics gave the same worst setup and hold
+slack as constraints/func.sdc (17.52 ps and 25.04 ps), and the same setup and
+hold slack at vec_tvalid, cfg_awvalid, res_tready, vec_tready, res_tvalid and
+cfg_rdata[3]. That comparison was not repeated on the release layout.
 
 Power
 =====
@@ -285,26 +286,25 @@ switching power), the clock tree below the gate and the registers that it
 clocks. The tree is traced from each gate's output through every cell whose
 outputs are all clocks. No RAM is clocked behind a gate.
 
-The figures of the development run on the r09 layout are given in the
-following table, in mW. The own power check of the same run gave the same
-standard-cell figures within rounding (``power: PASS idle 2.035 mW is 10.2% of
-full load 20.035 mW``).
+The figures of the release layout (run r13) are given in the following table,
+in mW. The own power check of the same run gave the same standard-cell
+figures (``power: PASS idle 2.035 mW is 10.2% of full load 19.879 mW``).
 
 ==========================  =========  =======  ==========
 Part                        Full load  Idle     Idle share
 ==========================  =========  =======  ==========
-Clock network                   3.988    1.005
-Registers                       8.014    0.726
-Combinational logic             8.034    0.303
-Standard cells                 20.036    2.035  10.2%
-Root-gated share               10.317    0.067  0.7%
+Clock network                   4.077    0.998
+Registers                       7.389    0.719
+Combinational logic             8.413    0.318
+Standard cells                 19.879    2.035  10.2%
+Root-gated share                9.783    0.057  0.6%
 RAMs (estimate)                28.403   28.393  100.0%
-Block (estimate)               48.438   30.428  62.8%
+Block (estimate)               48.282   30.428  63.0%
 ==========================  =========  =======  ==========
 
 Idle standard-cell power is 10.2% of full load, against the specification's
-limit of 15%. Behind the four gates sit 9,538 registers and 427 tree cells,
-51.5% of the standard-cell power at full load. Their power falls to 0.067 mW
+limit of 15%. Behind the four gates sit 9,125 registers and 458 tree cells,
+49.2% of the standard-cell power at full load. Their power falls to 0.057 mW
 in idle, and what remains is the ungated part of the clock tree with its
 registers, and leakage.
 
@@ -344,17 +344,13 @@ Estimates and open items
 The RAM macros (fakeram7_2048x39 and fakeram7_256x256) have a typical timing
 view only, which serves every corner with a 10% derate. Every figure that rests
 on a path through a RAM is therefore an estimate. This includes the latest
-clk_core insertion delay (the weight RAM's clock pin), the timing models'
-arcs through the RAMs and the RAM power of section 9. The RAMs' own insides are not traced by LVS.
+clk_core insertion delay (a RAM's clock pin), the timing models' arcs through
+the RAMs and the RAM power of section 9. The RAMs' own insides are not traced
+by LVS.
 
-The following items are open on the layout from which the views were written.
+The following items are open on the layout from which the views were written,
+which is that of release 1.0 (run r13, SIGNOFF PASS).
 
-- Sign-off has not passed on this layout. The last full run read an earlier
-  layout and failed in the logic, power and parasitics checks.
-- The final netlist gives 433 instances the name of a net, 429 scan-enable
-  buffers (``scan_en_l*``) and the four gate-enable clock buffers
-  (``clkbuf_u_seq_*_gate_en``, ``clkbuf_u_vec_in_writer_gate_en``). Yosys
-  refuses such a netlist, and the open timing tools cannot resolve the SPEF
-  nodes of those nets, so their coupling capacitance is lost on reading.
-  ``make handoff`` fails on both until the layout names them apart.
+- The DRC deck of the sign-off command ran on 160 of the die's 800 windows.
+  The rest of the die is not checked by it.
 - The timing models cover the func mode only (section 2).

@@ -21,10 +21,15 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r08   defab66  make signoff, clean     +29.8      0          +10.8     0         0      40,949
    r09   e17692a  make signoff, clean     +29.8      0          +10.8     0         0      40,949
    r10   45e7bd6  drc, four more draws    n/a        n/a        n/a       n/a       0      40,949
+   r11   1ada086  GDS, scratch, slack     +34.4      0          +12.8     0         n/a    40,835
+   r12   90c4326  make signoff, clean     +34.4      0          +12.8     0         0      40,835
+   r13   c6e76db  make signoff, clean     +30.4      0          +12.9     0         0      40,835
+   r14   c6e76db  release bars of r13      +30.4      0          +12.9     0         0      40,835
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.
 
-runs/signoff.csv holds the figures that the sign-off command wrote in r09
-(``--record``), and runs/r08_clones.txt the register copies of r08, copied
-from the layout's report.
+runs/signoff.csv holds the figures that the sign-off command wrote in r13
+(``--record``). runs/r13_clones.txt lists the register copies of the release
+layout and runs/r08_clones.txt those of the earlier copy stage, both copied
+from the layout's report. r11's figures are those of its second layout.

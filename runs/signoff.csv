@@ -10,11 +10,11 @@ douz_gme-routed,core_area_um2,74930.8
 douz_gme-routed,die_area_um2,77334.3
 douz_gme-routed,excepted_endpoints,2420
 douz_gme-routed,exceptions,9
-douz_gme-routed,hold_slack_ns,0.012828
+douz_gme-routed,hold_slack_ns,0.012881
 douz_gme-routed,max_delays_ns,5.167
 douz_gme-routed,period_ns,0.889
-douz_gme-routed,power_mw,96.2806
-douz_gme-routed,setup_slack_ns,0.034374
+douz_gme-routed,power_mw,96.2538
+douz_gme-routed,setup_slack_ns,0.030356
 douz_gme-routed,synth_cells,63983
 douz_gme-routed,timed_endpoints,40973
-douz_gme-routed,wire_length_um,453759
+douz_gme-routed,wire_length_um,452407

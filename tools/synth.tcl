@@ -10,6 +10,7 @@ set lanes   [dict get $options lanes]
 set sdc     [dict get $options sdc]
 set threads [dict get $options threads]
 set include [expr {[dict exists $options inc] ? [dict get $options inc] : {}}]
+set like    [expr {[dict exists $options like] ? [list -like [dict get $options like]] : {}}]
 set top     douz_gme
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out
@@ -72,7 +73,10 @@ if {[llength $gates]} { set_dont_touch $gates }
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-synthesize -effort high -stages $out/stages
+# A later run of a changed text builds its operators as this run did where
+# they are the same (like FILE), so that the two netlists stay provable
+# against each other.
+synthesize -effort high -stages $out/stages {*}$like
 write_netlist $out/$top.v
 
 # ------------------------------------------------------------------------------
@@ -85,6 +89,7 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 40 -format end > $out/endpoints.txt
 report_checks -path_count 4  > $out/paths.txt
 report_check_types         > $out/design_rules.txt
+report_choices             > $out/choices.txt
 
 # Worst setup slack by pipeline stage (registers named *_pNN)
 array set stage_slack {}

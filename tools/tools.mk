@@ -30,7 +30,7 @@ SLOW_LIBS := $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 # ------------------------------------------------------------------------------
 # The options file changes only when LANES or the SDC does, so that either
 # rebuilds the netlist and the reference.
-SYN_OPTIONS := lanes $(LANES) sdc $(SYN_SDC) files $(RTL_FILES)
+SYN_OPTIONS := $(strip lanes $(LANES) sdc $(SYN_SDC) files $(RTL_FILES) $(if $(SYN_LIKE),like $(SYN_LIKE)))
 $(shell mkdir -p $(SYN_DIR); echo '$(SYN_OPTIONS)' | cmp -s - $(SYN_DIR)/options \
   || echo '$(SYN_OPTIONS)' > $(SYN_DIR)/options)
 
@@ -38,9 +38,9 @@ $(SYN_NETLIST): $(RTL_FILES) $(SYN_DIR)/options $(SYN_SDC) constraints/common.sd
                 constraints/interfaces.sdc tools/synth.tcl scripts/ci/vt_share.py
 	@mkdir -p $(SYN_DIR)
 	$(SYNTH) tools/synth.tcl out $(SYN_DIR) lanes $(LANES) sdc $(SYN_SDC) threads $(THREADS) \
-	  inc "$(RTL_INC)" -- $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
+	  inc "$(RTL_INC)" $(if $(SYN_LIKE),like $(SYN_LIKE)) -- $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
-	@grep -E "FLOW-04[0-2]" $(SYN_DIR)/synth.log | cut -c1-300
+	@grep -E "FLOW-04[0-2]|FLOW-063" $(SYN_DIR)/synth.log | cut -c1-300
 	python3 scripts/ci/vt_share.py $@ --output $(SYN_DIR)/vt.txt
 
 # ------------------------------------------------------------------------------

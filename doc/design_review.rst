@@ -145,3 +145,80 @@ S6   The model of pass 1 is not      medium    Pass 1 of every fit starts      w
      previous model a stopped pan              largest global motion
      fails on every later field.               expected.
 ===  ==============================  ========  ==============================  ================================
+
+Review of the RAM clock gates
+=============================
+
+Release 1.1 adds a clock gate in front of every RAM (section 7.3 of the
+Douz-GME specification). That section and the changed power section were
+reviewed in the same way, against the requirements alone, before any script of
+the change was written. The reviewer worked the first write after idle, the
+half switch, a field that starts during a fit, the last weight read while a new
+fit starts, the reset of each domain in mid-access, and scan shift and capture
+through the section. The half switch, a field during a fit, the enable's hold
+side, glitches on the enable and scan shift were found sound. The faults that
+were shown are listed in the following table, with the fix made to the section
+and the test or run that covers each. Run r15 is the ECO's layout and its
+checks, and r16 the release run (runs/).
+
+===  ==============================  ========  ==============================  ================================
+#    Failing case                    Severity  Fix                             Test or run
+===  ==============================  ========  ==============================  ================================
+G1   A core reset in the middle of   medium    None needed in the design. The  reset_core and reset_both on the
+     a result frame. The section               root gates are held open while  patched RTL. Gate bench
+     says the registers behind the             the internal reset is asserted  reset_core: every root gate open
+     root gates are reset at edge              (section 7.4), so edge 4 is     in reset, and every RAM edge
+     4, but not that the root gates            passed. Section 7.3 now says    with an access. Four-state reset
+     pass that edge. If they did               so.                             check on the ECO netlist (r16)
+     not, res_ram_ce would stay
+     high and the weight RAM would
+     be clocked through the reset.
+
+G2   The idle bounds of the whole    medium    The requirement stays the       Power check on the ECO layout:
+     block (4.0 mW) and of full                standard-cell ratio of at most  the ratio, both block bounds and
+     load (48.28 mW) are not the               15%, which is still checked.    the RAM clock edges of each
+     requirement's ratio. A block              The block bounds are added,     window (r16). SS not measured
+     that meets 4.0 mW can miss                and section 8 states that all
+     the ratio, and the corner is              power figures are taken at TT,
+     not stated.                               the sign-off command's power
+                                               corner.
+
+G3   With the clock gated, a RAM's   medium    Section 7.3 states that the     Release 1.0 bench runs on the
+     read data holds its word                  read data are used only in the  release 1.0 RTL with the X model
+     where release 1.0's model                 cycle after the read edge. The  (unchanged logic). The rtl and
+     drove it unknown, so a read               ECO changes no read logic, and  equiv checks of the ECO (r16).
+     register that loaded one                  the models, which are locked,   Not covered: a later change of
+     cycle late would no longer                stay as they are.               the read logic would not show
+     show an X in simulation.                                                  as X in functional mode
+
+G4   The setup budget of the gate    medium    Measured on the ECO layout.     ECO stage report (r15); sign-off
+     enable is stated but not                  The enable paths keep 39 ps     slack of douz_gme_ram_gates,
+     derived: the enable is due                (weight RAM) to 255 ps at SS    gating checks included (r16)
+     one cell ahead of the RAM's               with extracted wires, and the
+     own ce_in check.                          RAM clocks arrive 7 to 12 ps
+                                               after their release 1.0 times.
+
+G5   The idle list leaves out the    low       Section 8 now lists the clock   Power check, idle window (r16)
+     clock branches that feed the              branches and the gates'
+     RAM gates and the gates' own              latches among the idle
+     latches, which still run in               standard cells.
+     idle.
+
+G6   The field bank enable compares  low       The enable now names the        Gate bench: every RAM edge
+     index bits 12:11 with b, which            writer's and the fitting half   matches an access of that RAM,
+     never matches banks 4 to 7,               and bits 12:11 equal to b[1:0]  in workload and back_to_back
+     and does not name the half                for each bank. The counts name  (a field's last beat followed
+     signal.                                   the last bank of each half.     by the next field's first)
+
+G7   The weight RAM's order of       low       Section 7.3 refers to the       backpressure: a frame held for
+     writes and reads between a                sequencing rule of section      60,000 cycles with the gate
+     held frame and the next final             5.1, by which the final pass    bench, bit-exact frames
+     pass has no stated mechanism.             starts only after the previous
+                                               frame has left.
+
+G8   The clk_cfg reset claim rests   low       Section 7.3 states that the     reset_cfg on the patched RTL
+     on an unstated rule: a fit                core samples the committed set
+     goes on only if the                       only at a fit start.
+     configuration is not copied
+     continuously.
+===  ==============================  ========  ==============================  ================================

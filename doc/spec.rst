@@ -505,7 +505,8 @@ Memories
 The field buffer is eight fakeram7_2048x39 macros. Half 0 is banks 0 to 3 and
 half 1 is banks 4 to 7. Vector n of a field is stored in bank n[12:11] of its
 half at address n[10:0], so a pass reads one bank at a time and the other banks
-hold ce_in low. The weight map is one fakeram7_256x256. Word k (0 to 254) holds
+hold ce_in low. From release 1.1 a bank that holds ce_in low receives no clock
+edge (section 7.3). The weight map is one fakeram7_256x256. Word k (0 to 254) holds
 the map bytes of blocks 32k to 32k + 31, byte j in bits 8j + 7 to 8j. Both RAMs
 have a one-cycle read and no write mask, and a write replaces the whole word.
 
@@ -572,6 +573,94 @@ the leaves of the tree, so it has the period less the insertion delay. With a
 planned insertion delay of 300 ps, 27 ps of uncertainty and about 90 ps of
 clock-to-output and setup, about 470 ps remain for that logic. The enable
 registers hold simple decoded state for this reason.
+
+RAM clock gates
+---------------
+
+From release 1.1 every RAM has a clock gate of its own, a ``gme_clock_gate``
+inside its wrapper (``gme_field_ram``, ``gme_weight_ram``). The gate's enable
+is the RAM's chip enable ce_in, so a RAM receives a rising edge of clk_core
+exactly at the edges that access it, and no other. The nine gates are given in
+the following table.
+
+=============  ==============================  =============================================
+Gate           RAM                             Enable (ce_in)
+=============  ==============================  =============================================
+field bank b   ``u_field_buf.g_bank[b]``,      the writer writes bank b (input register
+               b = 0 to 7                      valid, writer's half equal to b[2], beat index
+                                               bits 12:11 equal to b[1:0]), or the read
+                                               address generator issues a read of bank b
+                                               (fitting half equal to b[2], read index bits
+                                               12:11 equal to b[1:0])
+weight         ``u_weight_ram``                the weight map writes a word (map_we), or the
+                                               result stream reads one (res_ram_ce)
+=============  ==============================  =============================================
+
+The gate cell latches its enable while clk_core is low. An enable that rises
+in cycle n, ahead of the edge that ends cycle n, passes that edge, and an
+enable that is low in cycle n stops it. For each RAM the enable therefore
+rises in the cycle of the first access of a run of accesses, before the edge
+that performs it, and falls in the cycle after the last access, so the gate is
+closed in every cycle without an access. A field write of 8,160 beats opens
+each of the four banks of its half for 2,048 edges (2,016 for the last bank of
+the half, bank 3 or 7), one edge per accepted beat. A pass opens each bank of
+the fitting half for its 2,048 (or 2,016) reads, one edge every K = 3 cycles at
+8 lanes. The weight
+RAM passes 255 edges for the map writes of a final pass and 1,020 for a result
+frame with MAP_VALID = 1, one read for each of its map beats.
+
+The enables are the chip enables of release 1.0, and no access moves. A RAM
+that is not accessed did nothing at an edge in release 1.0 but leave its read
+data undefined, and no register read it there. With the gate, the read data
+holds the last word read until the next access. The design reads a RAM's
+data only in the cycle after the read edge, and the ECO leaves that logic as
+it is. The fit latency (156,182
+cycles for the six-pass workload fit) and the field read to accumulator
+latency (17 cycles) are unchanged.
+
+The cases in which the gates interact with the rest of the design are given in
+the following table.
+
+========================================  ===========================================================
+Case                                      Behaviour of the RAM gates
+========================================  ===========================================================
+first write after idle                    A beat taken into the input register at one edge is
+                                          written at the next. The register's valid bit raises the
+                                          bank's enable in the cycle between, and the gate passes
+                                          the writing edge, as in release 1.0.
+half switch                               The writer and the reader select banks by their own half,
+                                          and the half states never give both the same half, so
+                                          every bank's gate follows its own accesses and no gate
+                                          acts on the switch.
+field during a fit                        A bank of the filling half and a bank of the fitting half
+                                          are open in the same cycles where a write and a read meet.
+                                          Each gate stays closed between its own accesses.
+last weight read and a new fit            The reads of the result stream open the weight gate one
+                                          edge per map beat. The next fit's final pass starts only
+                                          after that frame has left (section 5.1), so its writes
+                                          never share a cycle with a read, and the gate opens for
+                                          each.
+core reset in mid-access                  The enable falls once the registers that drive it are
+                                          reset: the writer's input register at edge 3 of the
+                                          reset sequence, the read issue, weight map and result
+                                          stream registers at edge 4, which the root gates pass
+                                          because the reset holds them open (section 7.4). An
+                                          access in those cycles is made as in release 1.0. After
+                                          the reset the RAM gates stay closed until the first
+                                          access.
+clk_cfg reset                             No RAM is read or written from clk_cfg, so the gates are
+                                          not affected. The core samples the committed set only at
+                                          a fit start, so a fit and its frame in progress go on.
+test mode and scan shift                  The gate's test enable is test_mode or scan_en, as at the
+                                          root gates, so every RAM receives every clk_core edge and
+                                          ce_in decides as in release 1.0.
+========================================  ===========================================================
+
+Each gate takes the place of its RAM's leaf clock buffer beside the RAM's clock
+pin, and is fed from the same clock net, so the RAM clock arrives within a few
+picoseconds of its release 1.0 arrival. The enable is due at the gate's latch,
+whose clock pin is one cell earlier than the RAM's clock pin, so the enable
+path has that cell's delay less time than the ce_in path of release 1.0.
 
 Resets
 ------
@@ -654,7 +743,17 @@ stream writing the other half.
 
 In idle the four root gates are closed and every RAM holds ce_in low. What
 remains is the clock root up to the gates, the registers on the ungated clocks
-and the leakage of every cell. The ungated registers are the register file on
+and the leakage of every cell. Up to release 1.0 the RAM clocks ran in idle,
+and the RAMs' views charge every clock edge the same energy, so the nine RAMs
+drew 28.4 mW (estimate) in idle as at full load. From release 1.1 the RAM
+gates pass no edge in idle, and the RAMs draw their leakage of 9 x 0.129 mW
+(1.16 mW, estimate). The clock branches that feed the nine gates, and the
+gates' own latches, still run in idle and count among the standard cells.
+The requirement stays the standard-cell ratio of at most 15%. Release 1.1 adds
+two bounds on the whole block, RAMs included: at most 4.0 mW in idle, with no
+RAM clock edge in the idle window, and at most the 48.28 mW of release 1.0 at
+full load. All power figures are taken at TT, the sign-off command's power
+corner, where leakage is about a seventh of that at SS. The ungated registers are the register file on
 clk_cfg (491 scan flops and 4 synchroniser flops in run r03) and the vector
 input register, sequencer, half states and crossing registers on clk_core
 (about 450, an estimate), against about 8,600 of the 9,063 clk_core scan flops

@@ -35,6 +35,7 @@ EQUIV_STAGE  := $(PLACED_ODB)
 include tools/tools.mk
 include scripts/signoff/signoff.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 .PHONY: synth check_placed equiv early vt ci signoff versions doc_image
 
@@ -57,17 +58,29 @@ vt: $(PLACED_ODB)
 ci:
 	python3 scripts/ci/run.py
 
-# The whole layout from a clean checkout, the sign-off command, the own checks
-# and the hand-off views. The own checks run even where the command fails, and
-# the target fails if either does.
-signoff: final
+# The whole layout from a clean checkout: release 1.0, the ECO of release 1.1
+# on it, the sign-off command on both, the own checks on the ECO layout and
+# the hand-off views of the ECO layout. The two sign-off runs go side by side
+# with the own checks, and the target fails if any of them does. SIGNOFF_ARGS
+# go to the ECO's run.
+SIGNOFF_JOBS ?= 6
+
+signoff: final eco_final eco_src
 	python3 scripts/layout/bumps.py $(PNR_DIR)/6_final.def --output $(BUILD)/bumps.toml
-	cmp -s $(BUILD)/bumps.toml signoff/$(DESIGN).bumps.toml \
-	  || { echo "signoff/$(DESIGN).bumps.toml differs from the final layout's bumps"; exit 1; }
+	python3 scripts/layout/bumps.py $(ECO_PNR_DIR)/6_final.def --output $(BUILD)/bumps_eco.toml
+	for bumps in $(BUILD)/bumps.toml $(BUILD)/bumps_eco.toml; do \
+	  cmp -s $$bumps signoff/$(DESIGN).bumps.toml \
+	    || { echo "signoff/$(DESIGN).bumps.toml differs from $$bumps"; exit 1; }; \
+	done
 	status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory own_checks THREADS=3 || status=1; \
-	  $(MAKE) --no-print-directory handoff || status=1; exit $$status
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_release_1_0.log 2>&1 & first=$$!; \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_release_1_1.log 2>&1 & second=$$!; \
+	  $(MAKE) --no-print-directory eco_own_checks THREADS=3 || status=1; \
+	  wait $$first || status=1; wait $$second || status=1; \
+	  for log in $(BUILD)/signoff_release_1_0.log $(BUILD)/signoff_release_1_1.log; do \
+	    echo "== $$log"; grep -E "^(FAIL|OPEN|SIGNOFF)" $$log || tail -5 $$log; \
+	  done; \
+	  $(MAKE) --no-print-directory handoff $(ECO_OWN_ARGS) || status=1; exit $$status
 
 versions:
 	@$(TOOL_VERSIONS)

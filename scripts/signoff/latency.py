@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--limit", type=int, required=True, help="largest latency allowed")
     parser.add_argument("--passes", type=int, default=2, help="passes of the first fit to measure")
     parser.add_argument("--out", required=True, help="report folder")
+    parser.add_argument("--bench", default=BENCH, help="testbench file")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -115,7 +116,7 @@ def main():
     start = time.time()
     log = work / "latency.log"
     command = (shlex.split(args.sim) + ["--top", "douz_gme_tb", "--top", "latency_monitor",
-                                        f"+incdir+{work}", BENCH, MONITOR, *args.rams.split(),
+                                        f"+incdir+{work}", args.bench, MONITOR, *args.rams.split(),
                                         args.netlist, "-v", args.cells, "+test=workload",
                                         f"+latency_passes={args.passes}"])
     with open(log, "w") as stream:

@@ -25,7 +25,7 @@ def fail(message):
 
 
 def command(sim, args, extra):
-    return shlex.split(sim) + ["--top", "douz_gme_tb", BENCH, *args.rams.split(), args.netlist,
+    return shlex.split(sim) + ["--top", "douz_gme_tb", args.bench, *args.rams.split(), args.netlist,
                                "-v", args.cells, "+test=workload", *extra]
 
 
@@ -56,6 +56,24 @@ def group_power(report):
     return rows, (int(annotated.group(1)) if annotated else None), total_pins
 
 
+def ram_clock_toggles(saif):
+    """Toggle count of the clock pin of every RAM macro that the simulator
+    dumped, by instance name."""
+    toggles = {}
+    ram = None
+    for line in Path(saif).read_text().splitlines():
+        match = re.match(r"^\(INSTANCE\s+(\S+)", line)
+        if match:
+            name = re.sub(r"\\(.)", r"\1", match.group(1))
+            ram = name if name.endswith("u_ram") else None
+            continue
+        match = re.match(r"^\(clk \(T0 \d+\) \(T1 \d+\) \(TX (\d+)\)(?: \(TC (\d+)\))?", line)
+        if ram is not None and match:
+            toggles[ram] = (int(match.group(2) or 0), int(match.group(1)))
+            ram = None
+    return toggles
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sim", required=True, help="simulator command")
@@ -67,6 +85,13 @@ def main():
     parser.add_argument("--cells", required=True, help="kit cell models")
     parser.add_argument("--rams", required=True, help="RAM models")
     parser.add_argument("--limit", type=float, required=True, help="largest idle share in percent")
+    parser.add_argument("--bench", default=BENCH, help="testbench file")
+    parser.add_argument("--block-idle-max-mw", type=float,
+                        help="largest idle power of the whole block, macros included")
+    parser.add_argument("--block-load-max-mw", type=float,
+                        help="largest full-load power of the whole block, macros included")
+    parser.add_argument("--ram-clocks", action="store_true",
+                        help="count the RAM clock edges of each window; none may fall in the idle window")
     parser.add_argument("--reuse", action="store_true",
                         help="judge the activity of an earlier run again, without simulating")
     args = parser.parse_args()
@@ -147,8 +172,38 @@ def main():
 
     share = 100.0 * standard["idle"] / standard["load"]
     verdict = "PASS" if share <= args.limit else "FAIL"
-    lines.append(f"power: {verdict} idle {standard['idle']:.3f} mW is {share:.1f}% of full load "
-                 f"{standard['load']:.3f} mW (standard cells, at most {args.limit:g}%), {time.time() - began:.0f} s")
+    lines.append(f"power: {'PASS' if share <= args.limit else 'FAIL'} idle {standard['idle']:.3f} mW is "
+                 f"{share:.1f}% of full load {standard['load']:.3f} mW (standard cells, at most {args.limit:g}%), "
+                 f"{time.time() - began:.0f} s")
+
+    # Whole block, macros included
+    for window, bound in (("idle", args.block_idle_max_mw), ("load", args.block_load_max_mw)):
+        if bound is None:
+            continue
+        total = 1000.0 * group_power(out / f"power_{window}.rpt")[0]["Total"]
+        passed = total <= bound
+        verdict = verdict if passed else "FAIL"
+        lines.append(f"power: {'PASS' if passed else 'FAIL'} block {window} {total:.3f} mW, macros included "
+                     f"(at most {bound:g} mW)")
+
+    # RAM clock edges of each window, from the activity that the power rests on
+    if args.ram_clocks:
+        for window in windows:
+            toggles = ram_clock_toggles(work / f"{window}.saif")
+            if len(toggles) != len(re.findall(r"^\s*fakeram\w+\s", Path(args.netlist).read_text(), re.M)):
+                verdict = "FAIL"
+                lines.append(f"power: FAIL {window} window: clock activity of {len(toggles)} RAMs in the activity")
+                continue
+            edges = sum(count for count, _ in toggles.values()) // 2
+            unknown = sum(1 for _, time_x in toggles.values() if time_x > 0)
+            passed = window != "idle" or (edges == 0 and unknown == 0)
+            verdict = verdict if passed else "FAIL"
+            label = "INFO" if window != "idle" else "PASS" if passed else "FAIL"
+            lines.append(f"power: {label} {window} window: "
+                         f"{edges} RAM clock edges on {len(toggles)} RAMs, {unknown} with an unknown clock"
+                         + (" (none allowed)" if window == "idle" else ""))
+    if verdict == "FAIL":
+        lines.append("power: FAIL")
     text = "\n".join(lines)
     print(f"workload on the netlist: {bench}")
     (out / "power.txt").write_text(f"Standard-cell power at TT, macros excluded ({args.netlist})\n"

@@ -21,6 +21,7 @@ OWN_SPEF     ?= $(OWN_DIR)/douz_gme.spef
 OWN_RCX      ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 OWN_CELLS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_RAMS     ?= tb/models/fakeram7_2048x39.sv tb/models/fakeram7_256x256.sv
+OWN_BENCH    ?= tb/douz_gme_tb.sv
 
 # ------------------------------------------------------------------------------
 # Limits
@@ -33,8 +34,9 @@ OWN_LAT_MAX         ?= 40
 OWN_RESET_CYCLES    ?= 8
 
 # OWN_POWER_RUN = 0 judges the activity of the last power run again, without
-# simulating.
+# simulating. OWN_POWER_ARGS adds bounds on the whole block's power.
 OWN_POWER_RUN       ?= 1
+OWN_POWER_ARGS      ?=
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -109,7 +111,7 @@ own_power: own_spef $(OWN_DIR)/cells.v
 	@$(OWN_ENV) python3 scripts/signoff/power.py --sim "$(OWN_SIM)" --sim-one "$(SIM) $(call SIM_THREADS,1)" \
 	  --pnr "$(PNR)" --activity "$(call SIM_ACTIVITY,{saif},{scope},{from_ps},{to_ps})" \
 	  --netlist $(OWN_NETLIST) --cells $(OWN_DIR)/cells.v --rams "$(OWN_RAMS)" \
-	  --limit $(OWN_IDLE_PCT) $(if $(filter 0,$(OWN_POWER_RUN)),--reuse)
+	  --bench $(OWN_BENCH) --limit $(OWN_IDLE_PCT) $(OWN_POWER_ARGS) $(if $(filter 0,$(OWN_POWER_RUN)),--reuse)
 
 own_scan_shift: $(OWN_DIR)/cells.v
 	@python3 scripts/signoff/scan_shift.py --sim "$(OWN_SIM)" --netlist $(OWN_NETLIST) \
@@ -122,7 +124,7 @@ own_reset_x: $(OWN_DIR)/cells.v
 
 own_latency: $(OWN_DIR)/cells.v
 	@python3 scripts/signoff/latency.py --sim "$(OWN_SIM)" --netlist $(OWN_NETLIST) \
-	  --cells $(OWN_DIR)/cells.v --rams "$(OWN_RAMS)" --expected $(OWN_LAT_ACC) \
+	  --cells $(OWN_DIR)/cells.v --rams "$(OWN_RAMS)" --bench $(OWN_BENCH) --expected $(OWN_LAT_ACC) \
 	  --limit $(OWN_LAT_MAX) --out $(OWN_DIR)
 
 # ------------------------------------------------------------------------------

@@ -34,8 +34,8 @@ EQUIV_STAGE  := $(PLACED_ODB)
 
 include tools/tools.mk
 include scripts/signoff/signoff.mk
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 .PHONY: synth check_placed equiv early vt ci signoff versions doc_image
 
@@ -80,7 +80,7 @@ signoff: final eco_final eco_src
 	  for log in $(BUILD)/signoff_release_1_0.log $(BUILD)/signoff_release_1_1.log; do \
 	    echo "== $$log"; grep -E "^(FAIL|OPEN|SIGNOFF)" $$log || tail -5 $$log; \
 	  done; \
-	  $(MAKE) --no-print-directory handoff $(ECO_OWN_ARGS) || status=1; exit $$status
+	  $(MAKE) --no-print-directory handoff || status=1; exit $$status
 
 versions:
 	@$(TOOL_VERSIONS)

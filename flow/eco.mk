@@ -19,8 +19,8 @@ ECO_RTL_FILES    := $(addprefix $(ECO_SRC)/,$(FROZEN_RTL_FILES))
 ECO_START        := $(BUILD)/pnr/6_final.odb
 
 # The gate that takes a RAM leaf buffer's place. The strongest SLVT gate
-# brings the RAM clocks 7 to 12 ps after their release 1.0 arrival at SS, the
-# x4 and LVT gates 10 to 29 ps after it (run r15).
+# brings the RAM clocks 7 to 12 ps after their release 1.0 arrival at SS,
+# smaller and LVT gates up to 29 ps after it (run r15).
 export ECO_RAM_GATE_CELL ?= ICGx5_ASAP7_75t_SL
 ECO_ROOT_GATE            := u_gate_pipe.u_icg
 
@@ -133,3 +133,13 @@ eco_gate_bench: $(OWN_DIR)/cells.v
 	else \
 	  echo "eco_gate_bench: FAIL $(ECO_GATE_TEST), see $(ECO_DIR)/gate_bench/run.log"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Hand-off of the release
+# ----------------------------------------------------------------------------
+# make handoff writes the views of release 1.1 from the ECO layout, with the
+# power reports from the activity of the own power check on its netlist.
+HANDOFF_LAYOUT   ?= $(ECO_PNR_DIR)
+HANDOFF_OWN_DIR  ?= $(ECO_OWN_DIR)
+HANDOFF_NETLIST  ?= $(ECO_PNR_DIR)/6_final.v
+HANDOFF_OWN_ARGS ?= $(ECO_OWN_ARGS)

@@ -10,7 +10,14 @@ HANDOFF_MODES  := func shift
 # The final layout is named by its full path, which no rule of the layout
 # flow matches, so the hand-off never restarts the flow and stops while the
 # layout is missing. Run the final stage first.
-FINAL_LAYOUT   := $(abspath $(PNR_DIR))
+# HANDOFF_LAYOUT names the layout folder, and HANDOFF_OWN_DIR, HANDOFF_NETLIST
+# and HANDOFF_OWN_ARGS the own power check whose activity the power reports
+# take. The release's make include sets them to its layout.
+HANDOFF_LAYOUT   ?= $(PNR_DIR)
+HANDOFF_OWN_DIR  ?= $(OWN_DIR)
+HANDOFF_NETLIST  ?= $(OWN_NETLIST)
+HANDOFF_OWN_ARGS ?=
+FINAL_LAYOUT   := $(abspath $(HANDOFF_LAYOUT))
 FINAL_ODB      := $(FINAL_LAYOUT)/6_final.odb
 FINAL_DEF      := $(FINAL_LAYOUT)/6_final.def
 FINAL_GDS      := $(FINAL_LAYOUT)/6_final.gds
@@ -127,16 +134,17 @@ HANDOFF_SDC_READS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 # simulated once. Alone, make handoff runs the check where no run of the
 # netlist has been made, whatever its verdict on the idle limit, and stops
 # where the run gave no activity.
-HANDOFF_ACTIVITY := $(OWN_DIR)/power
+HANDOFF_ACTIVITY := $(HANDOFF_OWN_DIR)/power
 HANDOFF_SAIFS    := $(HANDOFF_ACTIVITY)/load.saif $(HANDOFF_ACTIVITY)/idle.saif
 
-$(HANDOFF_SAIFS) &: $(abspath $(OWN_NETLIST))
-	@if [ ! $(HANDOFF_ACTIVITY)/workload.log -nt $(OWN_NETLIST) ]; then \
-	  $(MAKE) --no-print-directory own_power || echo "handoff: the power check failed, its activity is used"; \
+$(HANDOFF_SAIFS) &: $(abspath $(HANDOFF_NETLIST))
+	@if [ ! $(HANDOFF_ACTIVITY)/workload.log -nt $(HANDOFF_NETLIST) ]; then \
+	  $(MAKE) --no-print-directory own_power $(HANDOFF_OWN_ARGS) \
+	    || echo "handoff: the power check failed, its activity is used"; \
 	fi
 	@for saif in $(HANDOFF_SAIFS); do \
-	  test $$saif -nt $(OWN_NETLIST) || { echo "FAIL power: no activity of $(OWN_NETLIST) in $$saif;" \
-	    "see $(HANDOFF_ACTIVITY)/workload.log, or run make own_power OWN_DIR=$(OWN_DIR)"; exit 1; }; \
+	  test $$saif -nt $(HANDOFF_NETLIST) || { echo "FAIL power: no activity of $(HANDOFF_NETLIST) in $$saif;" \
+	    "see $(HANDOFF_ACTIVITY)/workload.log, or run make own_power OWN_DIR=$(HANDOFF_OWN_DIR)"; exit 1; }; \
 	done
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_power_idle.rpt: $(HANDOFF_DIR)/$(DESIGN_NAME)_power_full_load.rpt
@@ -148,7 +156,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_power_full_load.rpt: export HANDOFF_MODE_SDC = con
 $(HANDOFF_DIR)/$(DESIGN_NAME)_power_full_load.rpt: export HANDOFF_DIR := $(HANDOFF_DIR)
 $(HANDOFF_DIR)/$(DESIGN_NAME)_power_full_load.rpt: export HANDOFF_ODB = $(FINAL_ODB)
 $(HANDOFF_DIR)/$(DESIGN_NAME)_power_full_load.rpt: export HANDOFF_ACTIVITY := $(HANDOFF_ACTIVITY)
-$(HANDOFF_DIR)/$(DESIGN_NAME)_power_full_load.rpt: export HANDOFF_SIMULATED = $(OWN_NETLIST)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_power_full_load.rpt: export HANDOFF_SIMULATED = $(HANDOFF_NETLIST)
 $(HANDOFF_DIR)/$(DESIGN_NAME)_power_full_load.rpt: export HANDOFF_SAIF_SCOPE = douz_gme_tb/dut
 $(HANDOFF_DIR)/$(DESIGN_NAME)_power_full_load.rpt: export HANDOFF_IDLE_LIMIT = $(OWN_IDLE_PCT)
 $(HANDOFF_DIR)/$(DESIGN_NAME)_power_full_load.rpt: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN_NAME)_tt.spef \

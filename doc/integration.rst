@@ -21,15 +21,20 @@ ports are specified in the Douz-GME interface specification, and its
 arithmetic, clocking and floorplan in the Douz-GME specification. These notes
 give what the top level needs to place, feed, clock and time the block.
 
-The figures in these notes are read from the final layout and from the
-hand-off sessions of the views below, at the slow (SS, 0.63 V, 100 C), typical
-(TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners.
+These notes describe release 1.1, whose layout is that of release 1.0 with a
+clock gate in front of each RAM (section RAM clock gates of the Douz-GME
+specification). The ports, outline, pins, supplies and constraints are those
+of release 1.0. The figures in these notes are read from the final layout of
+release 1.1 and from the hand-off sessions of the views below, at the slow
+(SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)
+corners.
 
 Views
 =====
 
-``make final`` builds the routed layout in build/pnr/, and ``make handoff``
-then writes the hand-off views from it into build/handoff/. The hand-off never
+``make final`` builds release 1.0's routed layout in build/pnr/, ``make
+eco_final`` release 1.1's in build/eco/pnr/ from it, and ``make handoff`` then
+writes the hand-off views from release 1.1's layout into build/handoff/. The hand-off never
 starts the layout flow itself and stops while the final layout is missing. The
 views are listed in the following table.
 
@@ -134,22 +139,23 @@ The block has two clocks, clk_core at 0.889 ns (1.125 GHz) and clk_cfg at
 1.778 ns (562.5 MHz). They must come from one source, phase aligned, with
 clk_cfg rising on every second rising edge of clk_core, because every path
 between them is timed as synchronous and no crossing has a synchroniser. The
-insertion delays of the final layout (run r13) are given in the following
+insertion delays of the final layout (run r15) are given in the following
 table, from the clock pin to the registers' clock pins, early and late
 derates included. The mean is that of the sign-off timing sessions, with the
 clock pins driven as in section 7, and the least and greatest arrivals are
 from the project's clock report. The earliest clk_core sinks are the enable
-registers of the root clock gates and the latest are RAM clock pins. The port
-budgets count from the mean.
+registers of the root clock gates and the latest are RAM clock pins, which
+their gates clock 7 to 12 ps later at SS than release 1.0's leaf buffers did
+(377.0 ps at most). The port budgets count from the mean.
 
 ======  ========  =====================  ===================
 Corner  Clock     Mean at registers      Least to greatest
 ======  ========  =====================  ===================
-SS      clk_core  314.5 ps               142.9 to 377.0 ps
+SS      clk_core  314.5 ps               142.9 to 385.9 ps
 SS      clk_cfg   337.4 ps               309.1 to 363.4 ps
-TT      clk_core  233.4 ps               105.3 to 285.3 ps
+TT      clk_core  233.4 ps               105.3 to 290.3 ps
 TT      clk_cfg   244.6 ps               225.4 to 262.0 ps
-FF      clk_core  187.7 ps               83.7 to 235.0 ps
+FF      clk_core  187.7 ps               83.7 to 238.9 ps
 FF      clk_cfg   191.0 ps               175.6 to 205.0 ps
 ======  ========  =====================  ===================
 
@@ -229,31 +235,31 @@ as the project's constraints at its corner. A file must be read with the parasit
 which the reference gets its arrival. The files propagate the clocks
 themselves.
 
-The references of the release layout (run r13) are given in the following
+The references of the release 1.1 layout (run r15) are given in the following
 table, as each file's header lists them. The func and shift files of a corner
 have the same references. The register names change with the layout.
 
 ======  ========  ========  ==============================================  ========  ========
 Corner  Clock     Mean      Reference register                              Early     Late
 ======  ========  ========  ==============================================  ========  ========
-SS      clk_core  312.7 ps  u_monomial.coord_x_p14[0]$_DFF_P_               289.2 ps  336.3 ps
+SS      clk_core  312.7 ps  u_solver.u_matrix.entry[31][47]$_DFFE_PP_       288.4 ps  337.1 ps
 SS      clk_cfg   336.8 ps  u_cfg_regs.c_thresh[13]$_DFFE_PP_               313.3 ps  360.3 ps
-TT      clk_core  231.8 ps  u_solver.u_matrix.entry[57][9]$_DFFE_PP_        214.0 ps  249.6 ps
-TT      clk_cfg   244.0 ps  u_cfg_regs.model_copy[187]$_DFFE_PP_            227.4 ps  260.6 ps
-FF      clk_core  186.3 ps  u_solver.u_matrix.entry[10][22]$_DFFE_PP_       172.4 ps  200.3 ps
+TT      clk_core  231.8 ps  u_resid.norm_p12[45]$_DFF_P_                    214.7 ps  249.0 ps
+TT      clk_cfg   244.0 ps  u_cfg_regs.c_thresh[93]$_DFFE_PP_               227.4 ps  260.6 ps
+FF      clk_core  186.3 ps  u_solver.sum_q[10]$_DFFE_PP_                    172.5 ps  200.2 ps
 FF      clk_cfg   190.2 ps  u_cfg_regs.thresh[62]$_DFFE_PP_                 177.6 ps  202.8 ps
 ======  ========  ========  ==============================================  ========  ========
 
 These means differ from those of section 5 by less than 2 ps, since the
 hand-off session and the sign-off sessions compute them apart. Against the
 clock edge at the block's clk_core pin, a vector stream input at SS may
-therefore arrive up to 356 + 336.3 = 692.3 ps late.
+therefore arrive up to 356 + 337.1 = 693.1 ps late.
 
 ``make handoff`` reads every file back in a fresh OpenROAD session that holds
 only the hand-off netlist, the kit's LEF and the Liberty of the file's corner.
 It fails on an error or on any message while the file is read, such as a port
-or pin that matches nothing or a command that the reader lacks. In run r13
-all six files read cleanly. In a development run on the earlier layout of r09,
+or pin that matches nothing or a command that the reader lacks. In runs r13
+(release 1.0) and r15 (release 1.1) all six files read cleanly. In a development run on the earlier layout of r09,
 func_ss.sdc read with the SS parasitics gave the same worst setup and hold
 slack as constraints/func.sdc (17.52 ps and 25.04 ps), and the same setup and
 hold slack at vec_tvalid, cfg_awvalid, res_tready, vec_tready, res_tvalid and
@@ -284,34 +290,41 @@ root clock gates u_gate_pipe.u_icg, u_gate_solver.u_icg, u_gate_writer.u_icg
 and u_gate_result.u_icg. It holds each gate's gated clock net (the gate's
 switching power), the clock tree below the gate and the registers that it
 clocks. The tree is traced from each gate's output through every cell whose
-outputs are all clocks. No RAM is clocked behind a gate.
+outputs are all clocks. No RAM is clocked behind a root gate. From release
+1.1 each RAM has a gate of its own, and the RAM power is reported apart.
 
-The figures of the release layout (run r13) are given in the following table,
-in mW. The own power check of the same run gave the same standard-cell
-figures (``power: PASS idle 2.035 mW is 10.2% of full load 19.879 mW``).
+The figures of the release 1.1 layout (run r15) are given in the following
+table in mW, with those of release 1.0 (run r13) beside them. The own power
+check of the same run gave the same figures (``power: PASS idle 1.843 mW is
+9.3% of full load 19.720 mW``, ``power: PASS block idle 3.003 mW``).
 
-==========================  =========  =======  ==========
-Part                        Full load  Idle     Idle share
-==========================  =========  =======  ==========
-Clock network                   4.077    0.998
-Registers                       7.389    0.719
-Combinational logic             8.413    0.318
-Standard cells                 19.879    2.035  10.2%
-Root-gated share                9.783    0.057  0.6%
-RAMs (estimate)                28.403   28.393  100.0%
-Block (estimate)               48.282   30.428  63.0%
-==========================  =========  =======  ==========
+==========================  =========  =======  ==========  ==================
+Part                        Full load  Idle     Idle share  Release 1.0
+==========================  =========  =======  ==========  ==================
+Clock network                   3.910    0.806              4.077, 0.998
+Registers                       7.389    0.719              7.389, 0.719
+Combinational logic             8.422    0.319              8.413, 0.318
+Standard cells                 19.720    1.843  9.3%        19.879, 2.035
+Root-gated share                9.783    0.057  0.6%        9.783, 0.057
+RAMs (estimate)                 5.212    1.160  22.3%       28.403, 28.393
+Block (estimate)               24.932    3.003  12.0%       48.282, 30.428
+==========================  =========  =======  ==========  ==================
 
-Idle standard-cell power is 10.2% of full load, against the specification's
-limit of 15%. Behind the four gates sit 9,125 registers and 458 tree cells,
-49.2% of the standard-cell power at full load. Their power falls to 0.057 mW
+Idle standard-cell power is 9.3% of full load, against the specification's
+limit of 15%, and the whole block draws 3.003 mW in idle, against release
+1.1's bound of 4.0 mW. Behind the four root gates sit 9,125 registers and
+458 tree cells, 49.2% of the standard-cell power at full load. Their power falls to 0.057 mW
 in idle, and what remains is the ungated part of the clock tree with its
 registers, and leakage.
 
 The RAM figures are estimates, because they rest on the RAMs' typical-only
 Liberty views. Both views give every RAM the same energy for each clock edge
-and the same leakage, and the RAM clocks run in idle, so the RAM power hardly
-changes between the windows.
+and the same leakage (0.129 mW). In release 1.0 the RAM clocks ran in idle,
+so the RAM power hardly changed between the windows. In release 1.1 a RAM is
+clocked only at its accesses: 10,871 edges over the nine RAMs in the
+full-load window and none in idle, where the RAMs draw their leakage alone.
+The clock branches that feed the nine gates, and the gates' latches, still
+run in idle and count among the standard cells.
 
 ``make handoff`` reads both reports back and fails on a missing report, a
 missing header line or section, or a figure that is not a number.
@@ -349,8 +362,12 @@ the RAMs and the RAM power of section 9. The RAMs' own insides are not traced
 by LVS.
 
 The following items are open on the layout from which the views were written,
-which is that of release 1.0 (run r13, SIGNOFF PASS).
+which is that of release 1.1 (runs r15 and r16).
 
+- The sign-off command's equivalence check of release 1.1 leaves 176 register
+  next states of unchanged multipliers undecided, and stands open. The
+  frozen check shows the layout's logic to be release 1.0's but for the nine
+  RAM clocks, and release 1.0's equivalence and RTL checks cover that logic.
 - The DRC deck of the sign-off command ran on 160 of the die's 800 windows.
   The rest of the die is not checked by it.
 - The timing models cover the func mode only (section 2).

@@ -73,6 +73,9 @@ frozen                  PASS: pins, pin order,          n/a
 rtl                     PASS (1,817 of 30,428 points    PASS (1,819 of 30,419)
                         by random runs)
 lock, design, bench     PASS                            PASS
+coverage                PASS, 99.8% lines, 98.9%        99.8%, 98.9%
+                        branches
+mutants                 PASS, 27 of 30, 18 of 20        27 of 30, 18 of 20
 equiv                   ERROR, 176 registers            PASS
                         undecided
 ======================  ==============================  =====================
@@ -156,5 +159,10 @@ release 1.0's RTL and on the stuck-enable copy (verification plan, section
    1 out of 2 hunks FAILED -- saving rejects to file rtl/douz_gme.sv.rej
    FAIL /tmp/broken_rtl.patch no longer applies to the frozen sources
 
-Not checked here: drc, lvs, ir, power and the mutants of the ECO
+The mutant check drew its mutants from the patched RTL, so its draw differs
+from release 1.0's. Its five survivors are five of the six of release 1.0
+(verification plan, section 8), and the design's own bench alone caught 27 of
+30, the gate bench adding none in this draw.
+
+Not checked here: drc, lvs, ir, power, gatesim and the faults of the ECO
 configuration, which r16 runs.

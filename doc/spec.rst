@@ -657,8 +657,9 @@ test mode and scan shift                  The gate's test enable is test_mode or
 ========================================  ===========================================================
 
 Each gate takes the place of its RAM's leaf clock buffer beside the RAM's clock
-pin, and is fed from the same clock net, so the RAM clock arrives within a few
-picoseconds of its release 1.0 arrival. The enable is due at the gate's latch,
+pin, and is fed from the same clock net, so the RAM clock keeps its path
+through the tree. With the gate cell ICGx5_ASAP7_75t_SL it arrives 7 to 12 ps
+after its release 1.0 arrival at SS (run r15). The enable is due at the gate's latch,
 whose clock pin is one cell earlier than the RAM's clock pin, so the enable
 path has that cell's delay less time than the ce_in path of release 1.0.
 
@@ -988,6 +989,8 @@ field read to accumulator             40 cycles                 project script
 stage balance, p00 to accumulators    130 ps                    project script
 parameter clones                      listed with slack         project script
 idle over full-load power             15%                       project script
+block power in idle, TT (1.1)         4.0 mW, no RAM edge       project script
+block power at full load, TT (1.1)    48.28 mW                  project script
 SLVT share of cells                   32%                       project script
 utilisation, pins, macros, chains     sections 9 and 11         layout checker
 scan shift through every chain        16 chains                 project simulation

@@ -25,11 +25,15 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r12   90c4326  make signoff, clean     +34.4      0          +12.8     0         0      40,835
    r13   c6e76db  make signoff, clean     +30.4      0          +12.9     0         0      40,835
    r14   c6e76db  release bars of r13      +30.4      0          +12.9     0         0      40,835
+   r15   733cd56  ECO of 1.1, checks      +30.3      0          +12.9     0         0 (1)  40,835
+   r16   b06d38e  make signoff, clean     +30.3      0          +12.9     0         0      40,835
+   r17   b06d38e  release bars of r16     +30.3      0          +12.9     0         n/a    40,835
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.
 
-runs/signoff.csv holds the figures that the sign-off command wrote in r13
-(``--record``). runs/r13_clones.txt lists the register copies of the release
-layout and runs/r08_clones.txt those of the earlier copy stage, both copied
-from the layout's report. r11's figures are those of its second layout.
+runs/signoff.csv holds the figures that the sign-off command wrote in r13 for
+release 1.0 and in r16 for release 1.1 (``--record``). runs/r16_clones.txt,
+runs/r13_clones.txt and runs/r08_clones.txt list the register copies of the
+release 1.1 layout, the release 1.0 layout and the earlier copy stage, each
+copied from the layout's report. r11's figures are those of its second layout.

@@ -24,8 +24,10 @@ Verdicts
    r16  SIGNOFF PASS douz_gme-routed: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    r16  SIGNOFF OPEN douz_gme_ram_gates (not signed off): 29 passed; open: equiv;
         not applicable: antenna, rebuilt, levels, record
-   r17  ERROR equiv  5 of 6 items passed, 2885 s (176 registers undecided)
-        25 checks passed; drc, mutants, faults and record still running
+   r17  SIGNOFF FAIL douz_gme_ram_gates (not signed off): 30 passed; failed: equiv;
+        not applicable: antenna, rebuilt, levels
+   r17  ERROR equiv   5 of 6 items passed, 2885 s (176 registers undecided)
+   r17  PASS  record  21 of 21 items passed, 0 s
 
 Release 1.0's run passed its record check (21 of 21) against the figures
 of r13, so the rebuilt layout is release 1.0's. Release 1.1's run wrote its
@@ -47,11 +49,9 @@ were past their heaviest part (an earlier start, beside r16's two runs and
 CI, was stopped by the memory watchdog at 1.4 GB free). At the release bars
 the pending list does not count, and the equivalence check failed with the
 same 176 undecided points, so release 1.1 does not meet its release bars.
-When this record was written, r17 had passed lock, size, placement,
-structure, grid, design, frozen, crossings, lvs, macros, electrical,
-parasitics, slack, corners, coverage, power, bench, exceptions, clocks,
-constrained, sdc, rtl, ir, routing and gatesim, and drc, mutants, faults and
-record were still running.
+Every other check passed, 30 in all, among them frozen, drc, mutants (27 of
+30 and 18 of 20) and the record check, which compared the build with the
+figures that r16 had written. r17 took 103 minutes (11:31 to 13:14).
 
 Figures
 =======

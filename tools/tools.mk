@@ -65,10 +65,9 @@ $(EQUIV_DIR)/in/ref.v: $(RTL_FILES) $(SYN_DIR)/options
 	  $(addprefix -I ,$(RTL_INC)) --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found \
 	  -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
-$(EQUIV_DIR)/job.yaml: $(SYN_NETLIST) $(EQUIV_DIR)/in/ref.v tools/tools.mk
-	@mkdir -p $(EQUIV_DIR)/in
-	rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/in/stages
-	golden_x=free; grep -qE "^(x|undriven|full_case|parallel_case) " $(EQUIV_DIR)/in/ref.found \
+# Job file of a proof, printed from its folder's ref.found and hints
+define EQUIV_JOB
+	golden_x=free; grep -qE "^(x|undriven|full_case|parallel_case) " $(1)/in/ref.found \
 	  && golden_x=dont_care; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -87,7 +86,13 @@ $(EQUIV_DIR)/job.yaml: $(SYN_NETLIST) $(EQUIV_DIR)/in/ref.v tools/tools.mk
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 900"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'equiv.log'"; } > $@
+	  echo "log_file: 'equiv.log'"; } > $(1)/job.yaml
+endef
+
+$(EQUIV_DIR)/job.yaml: $(SYN_NETLIST) $(EQUIV_DIR)/in/ref.v tools/tools.mk
+	@mkdir -p $(EQUIV_DIR)/in
+	rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call EQUIV_JOB,$(EQUIV_DIR))
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
 	rm -f $@
@@ -95,3 +100,30 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/n
 	  || { tail -5 run.log; exit 1; }
 	grep -m1 "Verdict" $(EQUIV_DIR)/run.log | cut -c1-400
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Equivalence of the ECO netlist with the patched RTL
+# ------------------------------------------------------------------------------
+# $(call ECO_NETLIST_PROOF,folder,netlist,RTL files,synthesis folder) proves
+# the netlist equal to the RTL. The hints are the stages of release 1.0's
+# synthesis with the RAM clock gates added as the ECO adds them, since the
+# stages as written lead to RAMs on the free clock and leave the nine RAM
+# clock pins undecided (run r18). The rule reads the files as they stand and
+# has no prerequisites of its own, so that a test can plant a fault in the
+# netlist first.
+define ECO_NETLIST_PROOF
+	rm -rf $(1) && mkdir -p $(1)/in
+	python3 scripts/ci/drop_output.py $(2) $(1)/in/net.v --top $(DESIGN) --port scan_out
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) \
+	  --remove-port scan_out --findings $(1)/in/ref.found \
+	  -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	python3 tools/ram_gate_hints.py $(4)/stages --output $(1)/in/stages \
+	  --gate-cell $(ECO_ROOT_CELL) --rams $(ECO_RAM_COUNT)
+	$(call EQUIV_JOB,$(1))
+	@echo "$(EQUIV) --config job.yaml in $(1)"
+	@cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1 \
+	  || { tail -3 run.log | cut -c1-400; echo "equivalence: FAIL $(2)"; exit 1; }
+	grep -m1 "Verdict" $(1)/run.log | cut -c1-400
+	@echo "equivalence: PASS $(2)"
+	touch $(1)/pass
+endef

@@ -59,13 +59,13 @@ ci:
 	python3 scripts/ci/run.py
 
 # The whole layout from a clean checkout: release 1.0, the ECO of release 1.1
-# on it, the sign-off command on both, the own checks on the ECO layout and
-# the hand-off views of the ECO layout. The two sign-off runs go side by side
-# with the own checks, and the target fails if any of them does. SIGNOFF_ARGS
-# go to the ECO's run.
+# on it with its netlist proved against the patched RTL, the sign-off command
+# on both, the own checks on the ECO layout and the hand-off views of the ECO
+# layout. The two sign-off runs go side by side with the own checks, and the
+# target fails if any of them does. SIGNOFF_ARGS go to the ECO's run.
 SIGNOFF_JOBS ?= 6
 
-signoff: final eco_final eco_src
+signoff: final eco_final eco_src eco_netlist_equiv
 	python3 scripts/layout/bumps.py $(PNR_DIR)/6_final.def --output $(BUILD)/bumps.toml
 	python3 scripts/layout/bumps.py $(ECO_PNR_DIR)/6_final.def --output $(BUILD)/bumps_eco.toml
 	for bumps in $(BUILD)/bumps.toml $(BUILD)/bumps_eco.toml; do \

@@ -26,7 +26,8 @@ ECO_ROOT_GATE            := u_gate_pipe.u_icg
 
 PATCH_APPLY = patch -d $(1) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --quiet
 
-.PHONY: eco_src eco_synth eco_layout eco_final eco_own_checks eco_gate_bench
+.PHONY: eco_src eco_synth eco_netlist eco_netlist_equiv eco_netlist_proof eco_layout eco_final \
+        eco_own_checks eco_gate_bench
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -57,6 +58,41 @@ $(ECO_NETLIST): $(ECO_SRC)/applied $(SYN_NETLIST)
 endif
 
 eco_synth: $(ECO_NETLIST)
+
+# ----------------------------------------------------------------------------
+# ECO netlist
+# ----------------------------------------------------------------------------
+# Release 1.0's netlist with the edit that the ECO stage makes in the routed
+# database: a gate of the ECO's cell in front of each RAM, enabled by the RAM's
+# chip enable, with the root gates' test enable. It is the reference of the
+# ECO layout's equivalence check, and it is proved equal to the patched RTL
+# with the stages of release 1.0's synthesis as hints.
+ECO_EDIT_DIR     := $(ECO_DIR)/netlist
+ECO_EDIT_NETLIST := $(ECO_EDIT_DIR)/$(DESIGN).v
+ECO_EQUIV_DIR    := $(ECO_DIR)/netlist_equiv
+ECO_ROOT_CELL    := ICGx1_ASAP7_75t_R
+ECO_RAM_COUNT    := 9
+
+$(ECO_EDIT_NETLIST): $(SYN_NETLIST) $(FLOW_DIR)/eco_ram_gates_netlist.tcl
+	@mkdir -p $(ECO_EDIT_DIR)
+	ECO_NETLIST_START=$(SYN_NETLIST) ECO_NETLIST_OUT=$@ ECO_ROOT_GATE_CELL=$(ECO_ROOT_CELL) \
+	  ECO_RAM_COUNT=$(ECO_RAM_COUNT) $(PNR) -exit $(FLOW_DIR)/eco_ram_gates_netlist.tcl \
+	  > $(ECO_EDIT_DIR)/edit.log 2>&1 || { tail -20 $(ECO_EDIT_DIR)/edit.log; exit 1; }
+	@grep "^eco_ram_gates_netlist:" $(ECO_EDIT_DIR)/edit.log
+
+$(ECO_EQUIV_DIR)/pass: $(ECO_EDIT_NETLIST) $(ECO_SRC)/applied $(SYN_NETLIST) tools/tools.mk \
+                       tools/ram_gate_hints.py
+	$(call ECO_NETLIST_PROOF,$(ECO_EQUIV_DIR),$(ECO_EDIT_NETLIST),$(ECO_RTL_FILES),$(SYN_DIR))
+
+eco_netlist: $(ECO_EDIT_NETLIST)
+eco_netlist_equiv: $(ECO_EQUIV_DIR)/pass
+
+# The same proof on the ECO netlist as it stands, so that a test can plant a
+# fault in it first
+eco_netlist_proof:
+	@test -f $(ECO_EDIT_NETLIST) -a -f $(ECO_SRC)/applied -a -d $(SYN_DIR)/stages \
+	  || { echo "equivalence: FAIL no ECO netlist, patched copy or synthesis stages"; exit 1; }
+	$(call ECO_NETLIST_PROOF,$(ECO_DIR)/netlist_proof,$(ECO_EDIT_NETLIST),$(ECO_RTL_FILES),$(SYN_DIR))
 
 # The layout rules stand only in a make whose own layout folder is release
 # 1.0's, never in the makes that judge or finish the ECO's layout.

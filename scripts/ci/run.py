@@ -28,6 +28,7 @@ STEPS = [
     ("layout", ["make", "check_layout"], ["placement"], 300),
     ("vt-share", ["make", "vt"], ["placement"], 60),
     ("equivalence", ["make", "equiv"], ["placement"], 900),
+    ("eco-netlist", ["make", "eco_netlist_equiv"], ["synthesis", "eco-patches"], 900),
     ("early", ["make", "early"], ["placement"], 600),
 ]
 

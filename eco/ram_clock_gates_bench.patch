@@ -1,6 +1,9 @@
 Bench change of release 1.1: the gate bench knows the nine RAM clock gates, checks
 that each RAM is clocked exactly at its accesses, and keeps every RAM clock
-stopped in the idle window. Applied by flow/eco.mk.
+stopped in the idle window. Run ram_test_enable holds test_mode, then scan_en,
+high in idle and checks that every gate and every RAM clock pin passes each
+clk_core edge, and that the RAM clocks stop again once both are low. Applied by
+flow/eco.mk.
 
 diff -ru a/tb/douz_gme_gates.sv b/tb/douz_gme_gates.sv
 --- a/tb/douz_gme_gates.sv
@@ -172,7 +175,7 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
  endpackage
  
  module douz_gme_tb;
-@@ -1065,12 +1086,14 @@
+@@ -1065,12 +1086,15 @@
    end
  
    // ==========================================================================
@@ -185,11 +188,12 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
 -  // takes that edge's beats into account.
 +  // takes that edge's beats into account. A RAM's ce_in is read at the same
 +  // falling edges and kept for one more, so that it lines up with the edge
-+  // that used it.
++  // that used it. So is the gates' test enable (test_mode or scan_en), which
++  // the cells latch while clk_core is low.
    localparam int PASS_READ   = 3 * BEATS;
    localparam int PASS_DRAIN  = 32;
    localparam int RESULT_LEAD = 8;
-@@ -1083,7 +1106,10 @@
+@@ -1083,7 +1107,11 @@
    localparam int RULE_RESULT_EARLY  = 5;
    localparam int RULE_OVERLAP       = 6;
    localparam int RULE_DOUBLE        = 7;
@@ -197,11 +201,12 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
 +  localparam int RULE_RAM_STRAY     = 8;
 +  localparam int RULE_RAM_MISSED    = 9;
 +  localparam int RULE_RAM_CLOCK     = 10;
-+  localparam int RULES              = 11;
++  localparam int RULE_TEST_MISSED   = 11;
++  localparam int RULES              = 12;
  
    bit          gates_seen;
    bit          gate_rose [douz_gme_gates::GATES];
-@@ -1105,6 +1131,14 @@
+@@ -1105,6 +1133,16 @@
    int unsigned solver_edges;
    int          fit_passes;
    int          fits_received;
@@ -213,26 +218,31 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
 +  int unsigned ram_count_last [douz_gme_gates::GATES];
 +  int unsigned ram_edge_total [douz_gme_gates::GATES];
 +  int unsigned ram_access_total [douz_gme_gates::GATES];
++  bit          gate_test_sampled;
++  bit          gate_test_latched;
  
    initial begin
      gates_seen = 1'b0;
-@@ -1114,7 +1148,15 @@
+@@ -1114,7 +1152,17 @@
        gate_count_last[g] = 0;
        gate_window_start[g] = 0;
        for (int r = 0; r < RULES; r++) gate_faults[g][r] = 0;
+-    end
 +      ram_access[g] = 1'b0;
 +      ram_enable_last[g] = 1'b0;
 +      ram_clock_rose[g] = 1'b0;
 +      ram_count_last[g] = 0;
 +      ram_edge_total[g] = 0;
 +      ram_access_total[g] = 0;
-     end
++    end
 +    rams_seen = 1'b0;
 +    ram_judged = 1'b0;
++    gate_test_sampled = 1'b0;
++    gate_test_latched = 1'b0;
      gate_step = 0;
      gate_reset_d1 = 1'b1;
      gate_reset_d2 = 1'b1;
-@@ -1137,10 +1179,18 @@
+@@ -1137,10 +1185,20 @@
        gate_double[g] = douz_gme_gates::edges[g] - gate_count_last[g] > 1;
        gate_count_last[g] = douz_gme_gates::edges[g];
      end
@@ -242,6 +252,8 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
 +      ram_clock_rose[g] = douz_gme_gates::ram_edges[g] != ram_count_last[g];
 +      ram_count_last[g] = douz_gme_gates::ram_edges[g];
 +    end
++    gate_test_latched = gate_test_sampled;
++    gate_test_sampled = test_mode === 1'b1 || scan_en === 1'b1;
    end
  
    function automatic string gate_label(input int gate);
@@ -252,17 +264,18 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
    endfunction
  
    function automatic string rule_text(input int rule);
-@@ -1152,6 +1202,9 @@
+@@ -1152,6 +1210,10 @@
        RULE_RESULT_MISSED: return "no rising edge at an accepted result beat";
        RULE_RESULT_EARLY:  return "open too long before a frame header";
        RULE_OVERLAP:       return "rising edge in the same cycle as the solver gate";
 +      RULE_RAM_STRAY:     return "rising edge with no access";
 +      RULE_RAM_MISSED:    return "no rising edge at an access";
 +      RULE_RAM_CLOCK:     return "RAM clock pin and gate output differ at an edge";
++      RULE_TEST_MISSED:   return "no rising edge with the test enable high";
        default:            return "more than one rising edge in a clk_core cycle";
      endcase
    endfunction
-@@ -1162,12 +1215,17 @@
+@@ -1162,12 +1224,17 @@
      if (gate_faults[gate][rule] == 1) fail({gate_label(gate), ": ", rule_text(rule), detail});
    endtask
  
@@ -284,7 +297,7 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
        $display("root clock gates: no gate monitor in this build, gate checks not made");
        return;
      end
-@@ -1176,8 +1234,18 @@
+@@ -1176,8 +1243,18 @@
          fail($sformatf("%s has %0d monitors, expected 1", gate_label(g), douz_gme_gates::monitors[g]));
        end
      end
@@ -304,7 +317,7 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
      end
      gates_seen = 1'b1;
    endtask
-@@ -1196,9 +1264,9 @@
+@@ -1196,14 +1273,22 @@
          if (gate_double[g]) gate_fault(g, RULE_DOUBLE, "");
        end
  
@@ -316,7 +329,21 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
            if (!gate_rose[g]) gate_fault(g, RULE_RESET, "");
          end
        end
-@@ -1235,6 +1303,20 @@
+ 
+-      if (settled) begin
++      // every gate open at every edge with the test enable high, whatever its
++      // enable, so the rules of the enables below pause there
++      if (gate_test_latched) begin
++        for (int g = 0; g < douz_gme_gates::GATES; g++) begin
++          if (!gate_rose[g]) gate_fault(g, RULE_TEST_MISSED, "");
++        end
++      end
++
++      if (settled && !gate_test_latched) begin
+         // pipeline and solver only while a fit is in flight, never together
+         if (gate_rose[douz_gme_gates::PIPE] && !fit_open) begin
+           gate_fault(douz_gme_gates::PIPE, RULE_IDLE, "");
+@@ -1235,6 +1320,22 @@
            result_lead++;
          end
        end
@@ -327,17 +354,19 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
 +      if (settled) ram_judged = 1'b1;
 +      if (ram_judged && rams_seen) begin
 +        for (int g = douz_gme_gates::ROOT_GATES; g < douz_gme_gates::GATES; g++) begin
-+          if (ram_clock_rose[g] && !ram_access[g]) gate_fault(g, RULE_RAM_STRAY, "");
-+          if (!ram_clock_rose[g] && ram_access[g]) gate_fault(g, RULE_RAM_MISSED, "");
 +          if (ram_clock_rose[g] != gate_rose[g]) gate_fault(g, RULE_RAM_CLOCK, "");
-+          ram_edge_total[g] += gate_rose[g];
-+          ram_access_total[g] += ram_access[g];
++          if (!gate_test_latched) begin
++            if (ram_clock_rose[g] && !ram_access[g]) gate_fault(g, RULE_RAM_STRAY, "");
++            if (!ram_clock_rose[g] && ram_access[g]) gate_fault(g, RULE_RAM_MISSED, "");
++            ram_edge_total[g] += gate_rose[g];
++            ram_access_total[g] += ram_access[g];
++          end
 +        end
 +      end
      end
  
      // state for the next edge
-@@ -1284,14 +1366,27 @@
+@@ -1284,14 +1385,27 @@
    // Edge totals against the passes that the headers report. A pass reads
    // 8,160 vectors at one every 3 cycles (8 lanes), and the pipeline gate
    // closes at most PASS_DRAIN cycles after its read ends. A fit of P passes
@@ -367,7 +396,7 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
      for (int g = 0; g < douz_gme_gates::GATES; g++) begin
        for (int r = 0; r < RULES; r++) begin
          if (gate_faults[g][r] > 1) $display("%s: %s, %0d times in all", gate_label(g), rule_text(r), gate_faults[g][r]);
-@@ -1306,6 +1401,10 @@
+@@ -1306,6 +1420,10 @@
        fail($sformatf("%s passed %0d rising edges after the first reset, expected at least %0d", gate_label(douz_gme_gates::SOLVER),
                       solver_edges, fits_received + 2 * fit_passes));
      end
@@ -378,3 +407,112 @@ diff -ru a/tb/douz_gme_tb.sv b/tb/douz_gme_tb.sv
    endtask
  
    // ==========================================================================
+@@ -1771,17 +1889,18 @@
+     gate_monitors_check();
+     cfg_edge();
+     case (test_name)
+-      "workload":     run_workload();
+-      "framing":      run_framing();
+-      "back_to_back": run_back_to_back();
+-      "solver":       run_solver();
+-      "commit":       run_commit();
+-      "reset_core":   run_reset_core();
+-      "reset_cfg":    run_reset_cfg();
+-      "reset_both":   run_reset_both();
+-      "backpressure": run_backpressure();
+-      "registers":    run_registers();
+-      default:        fail({"unknown test ", test_name});
++      "workload":        run_workload();
++      "framing":         run_framing();
++      "back_to_back":    run_back_to_back();
++      "solver":          run_solver();
++      "commit":          run_commit();
++      "reset_core":      run_reset_core();
++      "reset_cfg":       run_reset_cfg();
++      "reset_both":      run_reset_both();
++      "backpressure":    run_backpressure();
++      "registers":       run_registers();
++      "ram_test_enable": run_ram_test_enable();
++      default:           fail({"unknown test ", test_name});
+     endcase
+     if (exp_popped != exp_pushed) fail("run ended with expected frames outstanding");
+     gate_summary();
+@@ -2732,4 +2851,78 @@
+     read_all_registers();
+   endtask
+ 
++  // ==========================================================================
++  // Run: ram_test_enable
++  // ==========================================================================
++  localparam int TEST_WINDOW = 64;
++  localparam int IDLE_WINDOW = 200;
++
++  // Holds the given test enable high for TEST_WINDOW edges from an idle cycle.
++  // Every gate must pass each of these edges, RAM pins included, and none of
++  // the edges that follow while the core stays idle.
++  task automatic test_enable_window(input string name, input bit test, input bit shift);
++    int unsigned start [douz_gme_gates::GATES];
++    int unsigned count;
++    int          ce_low [douz_gme_gates::GATES];
++    string       counts;
++    for (int g = 0; g < douz_gme_gates::GATES; g++) begin
++      start[g] = g < douz_gme_gates::ROOT_GATES ? douz_gme_gates::edges[g] : douz_gme_gates::ram_edges[g];
++      ce_low[g] = 0;
++    end
++
++    test_mode = test;
++    scan_en = shift;
++    for (int i = 0; i < TEST_WINDOW; i++) begin
++      for (int g = douz_gme_gates::ROOT_GATES; g < douz_gme_gates::GATES; g++) begin
++        if (douz_gme_gates::ram_enable[g] !== 1'b1) ce_low[g]++;
++      end
++      core_edge();
++    end
++    test_mode = 1'b0;
++    scan_en = 1'b0;
++
++    counts = "";
++    for (int g = 0; g < douz_gme_gates::GATES; g++) begin
++      count = (g < douz_gme_gates::ROOT_GATES ? douz_gme_gates::edges[g] : douz_gme_gates::ram_edges[g]) - start[g];
++      if (count != TEST_WINDOW) begin
++        fail($sformatf("%s: %0d rising edges in %0d clk_core cycles with %s high, expected %0d",
++                       gate_label(g), count, TEST_WINDOW, name, TEST_WINDOW));
++      end
++      if (g >= douz_gme_gates::ROOT_GATES) begin
++        counts = {counts, g == douz_gme_gates::ROOT_GATES ? "" : ", ",
++                  $sformatf("%s %0d (ce_in low at %0d)", douz_gme_gates::gate_name(g), count, ce_low[g])};
++      end
++    end
++    $display("RAM clock gate edges with %s high, expected %0d each: %s", name, TEST_WINDOW, counts);
++
++    gate_window_open();
++    core_wait(IDLE_WINDOW);
++    gate_window_close({"the idle window after ", name});
++  endtask
++
++  task automatic run_ram_test_enable();
++    watchdog_cycles = 100_000;
++    if (!rams_seen) begin
++      fail("test mode of the RAM clock gates not checked: a gate or RAM monitor is missing");
++      return;
++    end
++    apply_config("c_one");
++    core_wait(100);
++
++    // each test enable alone, from idle
++    test_enable_window("test_mode", 1'b1, 1'b0);
++    test_enable_window("scan_en", 1'b0, 1'b1);
++
++    // Both domains are reset before functional use, as after a scan test,
++    // which leaves chain data in every register.
++    reset_pins(1'b1, 1'b1, CORE_MIN, CFG_MIN, period_ns * 0.5);
++    wait_core_release();
++    wait_cfg_release();
++
++    // every RAM clocked at its accesses again
++    apply_config("c_one");
++    fit_field("f_pan", "c_one");
++    core_wait(40);
++  endtask
++
+ endmodule

@@ -66,7 +66,7 @@ eco_synth: $(ECO_NETLIST)
 # database: a gate of the ECO's cell in front of each RAM, enabled by the RAM's
 # chip enable, with the root gates' test enable. It is the reference of the
 # ECO layout's equivalence check, and it is proved equal to the patched RTL
-# with the stages of release 1.0's synthesis as hints.
+# with the stages of release 1.0's synthesis, gates added, as hints.
 ECO_EDIT_DIR     := $(ECO_DIR)/netlist
 ECO_EDIT_NETLIST := $(ECO_EDIT_DIR)/$(DESIGN).v
 ECO_EQUIV_DIR    := $(ECO_DIR)/netlist_equiv

@@ -9,10 +9,12 @@ design  = "eco/design.json"
 # second clk_core edge
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The patched RTL and its netlist, and the ECO's layout on the release 1.0
-# database. make eco_final builds them.
+# The ECO netlist (release 1.0's netlist with the gates that the ECO stage
+# adds, proved against the patched RTL by make eco_netlist_equiv), and the
+# ECO's layout on the release 1.0 database. make eco_netlist and make
+# eco_final build them.
 [files]
-synth = "build/eco/syn/douz_gme.v"
+synth = "build/eco/netlist/douz_gme.v"
 def   = "build/eco/pnr/6_final.def"
 gds   = "build/eco/pnr/6_final.gds"
 
@@ -96,15 +98,16 @@ reason = "reserved bits of the vector beat and of the 32-bit register write, wit
 # Gate bench
 # ----------------------------------------------------------------------------
 # The design's bench again, with a monitor bound to every clock gate cell and
-# one to each RAM model. It checks the root gates as in release 1.0, and that
-# each RAM is clocked exactly at the edges that access it. It counts for
+# one to each RAM model. It checks the root gates as in release 1.0, that
+# each RAM is clocked exactly at the edges that access it, and that in test
+# mode and in scan shift every RAM is clocked at every edge. It counts for
 # coverage and mutants only, since gate-level netlists keep no gate instance.
 [[extra_bench]]
 top       = "douz_gme_tb"
 files     = ["build/eco/src/tb/douz_gme_tb.sv", "build/eco/src/tb/douz_gme_gates.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload", "+test=back_to_back +seed=3", "+test=solver", "+test=reset_core",
-             "+test=backpressure +seed=7"]
+             "+test=backpressure +seed=7", "+test=ram_test_enable"]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -148,3 +151,21 @@ name    = "ram_gate_stuck"
 build   = "make eco_src && patch -d build/eco/src -p1 --fuzz=0 --batch < eco/faults/ram_gate_stuck.patch"
 command = "make eco_gate_bench"
 says    = "eco_gate_bench: FAIL"
+
+# Its test mode run must fail on a copy whose RAM gates have their test enable
+# tied low.
+[[fault]]
+name    = "ram_gate_test_low"
+build   = "make eco_src && patch -d build/eco/src -p1 --fuzz=0 --batch < eco/faults/ram_gate_test_low.patch"
+command = "make eco_gate_bench ECO_GATE_TEST=+test=ram_test_enable"
+says    = "eco_gate_bench: FAIL"
+
+# The proof of the ECO netlist against the patched RTL must fail on a copy of
+# the netlist in which the first field bank's gate takes the second bank's
+# chip enable.
+[[fault]]
+name    = "ram_gate_enable_swap"
+build   = "python3 eco/faults/ram_gate_enable_swap.py build/eco/netlist/douz_gme.v"
+command = "make eco_netlist_proof"
+says    = "equivalence: FAIL"
+needs   = ["build/syn/stages/*"]

@@ -28,6 +28,7 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r15   733cd56  ECO of 1.1, checks      +30.3      0          +12.9     0         0 (1)  40,835
    r16   b06d38e  make signoff, clean     +30.3      0          +12.9     0         0      40,835
    r17   b06d38e  release bars of r16     +30.3      0          +12.9     0         n/a    40,835
+   r18   5ac35df  ECO netlist, equiv      n/a        n/a        n/a       n/a       n/a    40,835
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.

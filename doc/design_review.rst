@@ -159,7 +159,7 @@ through the section. The half switch, a field during a fit, the enable's hold
 side, glitches on the enable and scan shift were found sound. The faults that
 were shown are listed in the following table, with the fix made to the section
 and the test or run that covers each. Run r15 is the ECO's layout and its
-checks, and r16 the release run (runs/).
+checks, r16 the first release run and r19 the release run (runs/).
 
 ===  ==============================  ========  ==============================  ================================
 #    Failing case                    Severity  Fix                             Test or run
@@ -186,7 +186,7 @@ G2   The idle bounds of the whole    medium    The requirement stays the       P
 G3   With the clock gated, a RAM's   medium    Section 7.3 states that the     Release 1.0 bench runs on the
      read data holds its word                  read data are used only in the  release 1.0 RTL with the X model
      where release 1.0's model                 cycle after the read edge. The  (unchanged logic). The rtl and
-     drove it unknown, so a read               ECO changes no read logic, and  equiv checks of the ECO (r16).
+     drove it unknown, so a read               ECO changes no read logic, and  equiv checks of the ECO (r19).
      register that loaded one                  the models, which are locked,   Not covered: a later change of
      cycle late would no longer                stay as they are.               the read logic would not show
      show an X in simulation.                                                  as X in functional mode

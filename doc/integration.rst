@@ -362,12 +362,8 @@ the RAMs and the RAM power of section 9. The RAMs' own insides are not traced
 by LVS.
 
 The following items are open on the layout from which the views were written,
-which is that of release 1.1 (runs r15 and r16).
+which is that of release 1.1 (runs r15 and r19).
 
-- The sign-off command's equivalence check of release 1.1 leaves 176 register
-  next states of unchanged multipliers undecided, and stands open. The
-  frozen check shows the layout's logic to be release 1.0's but for the nine
-  RAM clocks, and release 1.0's equivalence and RTL checks cover that logic.
 - The DRC deck of the sign-off command ran on 160 of the die's 800 windows.
   The rest of the die is not checked by it.
 - The timing models cover the func mode only (section 2).

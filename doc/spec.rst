@@ -991,6 +991,7 @@ parameter clones                      listed with slack         project script
 idle over full-load power             15%                       project script
 block power in idle, TT (1.1)         4.0 mW, no RAM edge       project script
 block power at full load, TT (1.1)    48.28 mW                  project script
+RAM clocks in test mode (1.1)         every clk_core edge       gate bench
 SLVT share of cells                   32%                       project script
 utilisation, pins, macros, chains     sections 9 and 11         layout checker
 scan shift through every chain        16 chains                 project simulation

@@ -34,6 +34,6 @@ douz_gme_ram_gates,max_delays_ns,5.167
 douz_gme_ram_gates,period_ns,0.889
 douz_gme_ram_gates,power_mw,72.8343
 douz_gme_ram_gates,setup_slack_ns,0.030347
-douz_gme_ram_gates,synth_cells,62181
+douz_gme_ram_gates,synth_cells,63992
 douz_gme_ram_gates,timed_endpoints,40991
 douz_gme_ram_gates,wire_length_um,452909

@@ -29,12 +29,14 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r16   b06d38e  make signoff, clean     +30.3      0          +12.9     0         0      40,835
    r17   b06d38e  release bars of r16     +30.3      0          +12.9     0         n/a    40,835
    r18   5ac35df  ECO netlist, equiv      n/a        n/a        n/a       n/a       n/a    40,835
+   r19   fe5c73c  make signoff, clean     +30.3      0          +12.9     0         0      40,835
+   r20   fe5c73c  release bars of r19     +30.3      0          +12.9     0         0      40,835
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.
 
 runs/signoff.csv holds the figures that the sign-off command wrote in r13 for
-release 1.0 and in r16 for release 1.1 (``--record``). runs/r16_clones.txt,
+release 1.0 and in r19 for release 1.1 (``--record``). runs/r16_clones.txt,
 runs/r13_clones.txt and runs/r08_clones.txt list the register copies of the
 release 1.1 layout, the release 1.0 layout and the earlier copy stage, each
 copied from the layout's report. r11's figures are those of its second layout.

@@ -102,23 +102,19 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/n
 	touch $@
 
 # ------------------------------------------------------------------------------
-# Equivalence of the ECO netlist with the patched RTL
+# Equivalence of a netlist with the RTL
 # ------------------------------------------------------------------------------
-# $(call ECO_NETLIST_PROOF,folder,netlist,RTL files,synthesis folder) proves
-# the netlist equal to the RTL. The hints are the stages of release 1.0's
-# synthesis with the RAM clock gates added as the ECO adds them, since the
-# stages as written lead to RAMs on the free clock and leave the nine RAM
-# clock pins undecided (run r18). The rule reads the files as they stand and
-# has no prerequisites of its own, so that a test can plant a fault in the
-# netlist first.
-define ECO_NETLIST_PROOF
+# $(call NETLIST_PROOF,folder,netlist,RTL files,synthesis folder) proves the
+# netlist equal to the RTL, with that synthesis run's stages as hints. It reads
+# the files as they stand and has no prerequisites of its own, so that a test
+# can plant a fault in the netlist first.
+define NETLIST_PROOF
 	rm -rf $(1) && mkdir -p $(1)/in
 	python3 scripts/ci/drop_output.py $(2) $(1)/in/net.v --top $(DESIGN) --port scan_out
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) \
 	  --remove-port scan_out --findings $(1)/in/ref.found \
 	  -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-	python3 tools/ram_gate_hints.py $(4)/stages --output $(1)/in/stages \
-	  --gate-cell $(ECO_ROOT_CELL) --rams $(ECO_RAM_COUNT)
+	cp -r $(4)/stages $(1)/in/stages
 	$(call EQUIV_JOB,$(1))
 	@echo "$(EQUIV) --config job.yaml in $(1)"
 	@cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1 \

@@ -34,10 +34,9 @@ EQUIV_STAGE  := $(PLACED_ODB)
 
 include tools/tools.mk
 include scripts/signoff/signoff.mk
-include flow/eco.mk
 include flow/handoff.mk
 
-.PHONY: synth check_placed equiv early vt ci signoff versions doc_image
+.PHONY: synth check_placed equiv equiv_proof early vt ci gate_bench signoff versions doc_image
 
 synth: $(SYN_NETLIST)
 
@@ -49,6 +48,29 @@ check_placed: $(PLACED_ODB) scripts/ci/placed_checks.tcl
 
 equiv: $(EQUIV_DIR)/pass
 
+# The same proof on the synthesized netlist as it stands, so that a test can
+# plant a fault in it first
+equiv_proof:
+	@test -f $(SYN_NETLIST) -a -d $(SYN_DIR)/stages \
+	  || { echo "equivalence: FAIL no synthesized netlist or synthesis stages"; exit 1; }
+	$(call NETLIST_PROOF,$(BUILD)/equiv_proof,$(SYN_NETLIST),$(RTL_FILES),$(SYN_DIR))
+
+# One run of the gate bench, which holds every root and RAM clock gate to its
+# specification. It reads the sources as they stand.
+GATE_TEST ?= +test=workload
+
+gate_bench: $(OWN_DIR)/cells.v
+	@mkdir -p $(BUILD)/gate_bench
+	@$(SIM) $(call SIM_THREADS,$(THREADS)) --top douz_gme_tb $(RTL_FILES) tb/models/fakeram7_2048x39.sv \
+	  tb/models/fakeram7_256x256.sv -v $(OWN_DIR)/cells.v tb/douz_gme_tb.sv tb/douz_gme_gates.sv \
+	  $(GATE_TEST) > $(BUILD)/gate_bench/run.log 2>&1; status=$$?; \
+	grep -E "^(ERROR|root clock gate|RAM clock gate|BENCH)" $(BUILD)/gate_bench/run.log | head -20; \
+	if [ $$status -eq 0 ] && [ "$$(grep -c '^BENCH PASS' $(BUILD)/gate_bench/run.log)" = 1 ]; then \
+	  echo "gate_bench: PASS $(GATE_TEST)"; \
+	else \
+	  echo "gate_bench: FAIL $(GATE_TEST), see $(BUILD)/gate_bench/run.log"; exit 1; \
+	fi
+
 early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
@@ -58,28 +80,20 @@ vt: $(PLACED_ODB)
 ci:
 	python3 scripts/ci/run.py
 
-# The whole layout from a clean checkout: release 1.0, the ECO of release 1.1
-# on it with its netlist proved against the patched RTL, the sign-off command
-# on both, the own checks on the ECO layout and the hand-off views of the ECO
-# layout. The two sign-off runs go side by side with the own checks, and the
-# target fails if any of them does. SIGNOFF_ARGS go to the ECO's run.
-SIGNOFF_JOBS ?= 6
+# The whole layout from a clean checkout, the sign-off command on it beside
+# the own checks, and the hand-off views. The target fails if any of them
+# does. SIGNOFF_ARGS go to the sign-off run.
+SIGNOFF_JOBS ?= 8
 
-signoff: final eco_final eco_src eco_netlist_equiv
+signoff: final
 	python3 scripts/layout/bumps.py $(PNR_DIR)/6_final.def --output $(BUILD)/bumps.toml
-	python3 scripts/layout/bumps.py $(ECO_PNR_DIR)/6_final.def --output $(BUILD)/bumps_eco.toml
-	for bumps in $(BUILD)/bumps.toml $(BUILD)/bumps_eco.toml; do \
-	  cmp -s $$bumps signoff/$(DESIGN).bumps.toml \
-	    || { echo "signoff/$(DESIGN).bumps.toml differs from $$bumps"; exit 1; }; \
-	done
+	cmp -s $(BUILD)/bumps.toml signoff/$(DESIGN).bumps.toml \
+	  || { echo "signoff/$(DESIGN).bumps.toml differs from $(BUILD)/bumps.toml"; exit 1; }
 	status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_release_1_0.log 2>&1 & first=$$!; \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_release_1_1.log 2>&1 & second=$$!; \
-	  $(MAKE) --no-print-directory eco_own_checks THREADS=3 || status=1; \
-	  wait $$first || status=1; wait $$second || status=1; \
-	  for log in $(BUILD)/signoff_release_1_0.log $(BUILD)/signoff_release_1_1.log; do \
-	    echo "== $$log"; grep -E "^(FAIL|OPEN|SIGNOFF)" $$log || tail -5 $$log; \
-	  done; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & run=$$!; \
+	  $(MAKE) --no-print-directory own_checks THREADS=3 || status=1; \
+	  wait $$run || status=1; \
+	  grep -E "^(FAIL|OPEN|SIGNOFF)" $(BUILD)/signoff.log || tail -5 $(BUILD)/signoff.log; \
 	  $(MAKE) --no-print-directory handoff || status=1; exit $$status
 
 versions:

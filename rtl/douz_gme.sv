@@ -191,6 +191,7 @@ module douz_gme #(
     .clk             (clk_core),
     .clk_pipe        (clk_pipe),
     .rst             (rst_core),
+    .test_enable     (gate_test),
     .wr_en           (wr_en),
     .wr_first        (wr_first),
     .wr_index        (wr_index),
@@ -471,12 +472,13 @@ module douz_gme #(
   // The final pass writes only after the previous frame has left, so the
   // write and read ports are never active in one cycle.
   gme_weight_ram u_weight_ram (
-    .clk   (clk_core),
-    .ce    (map_we | res_ram_ce),
-    .we    (map_we),
-    .addr  (map_we ? map_addr : res_ram_addr),
-    .wdata (map_word),
-    .rdata (weight_rdata)
+    .clk         (clk_core),
+    .test_enable (gate_test),
+    .ce          (map_we | res_ram_ce),
+    .we          (map_we),
+    .addr        (map_we ? map_addr : res_ram_addr),
+    .wdata       (map_word),
+    .rdata       (weight_rdata)
   );
 
   gme_res_out u_res_out (

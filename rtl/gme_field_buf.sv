@@ -8,6 +8,7 @@ module gme_field_buf #(
   input  logic        clk,
   input  logic        clk_pipe,
   input  logic        rst,
+  input  logic        test_enable,
 
   // Writer
   input  logic        wr_en,
@@ -179,7 +180,7 @@ module gme_field_buf #(
   // ==========================================================================
 
   // Bank b holds half b[2], bank b[1:0] of that half. Every bank that is
-  // neither written nor read holds ce low.
+  // neither written nor read holds ce low, and its clock stops.
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic write_sel;
     logic read_sel;
@@ -191,12 +192,13 @@ module gme_field_buf #(
     assign ram_addr[b] = write_sel ? wr_index[10:0] : rd_index[10:0];
 
     gme_field_ram u_bank (
-      .clk   (clk),
-      .ce    (ram_ce[b]),
-      .we    (ram_we[b]),
-      .addr  (ram_addr[b]),
-      .wdata (wr_word),
-      .rdata (ram_rdata[b])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ce          (ram_ce[b]),
+      .we          (ram_we[b]),
+      .addr        (ram_addr[b]),
+      .wdata       (wr_word),
+      .rdata       (ram_rdata[b])
     );
   end
 

@@ -4,6 +4,7 @@
 
 module gme_field_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [10:0] addr,
@@ -11,8 +12,18 @@ module gme_field_ram (
   output logic [38:0] rdata
 );
 
+  logic ram_clk;
+
+  // The macro is clocked only at the edges that access it
+  gme_clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gclk        (ram_clk)
+  );
+
   fakeram7_2048x39 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -89,15 +89,18 @@ reason = "reserved bits of the vector beat and of the 32-bit register write, wit
 # ----------------------------------------------------------------------------
 # Gate bench
 # ----------------------------------------------------------------------------
-# The design's bench again, with a monitor bound to every root clock gate cell,
-# which checks that each gate opens and closes as specified. It counts for
-# coverage and mutants only, since gate-level netlists keep no gate instance.
+# The design's bench again, with a monitor bound to every clock gate cell and
+# one to each RAM model. It checks that each root gate opens and closes as
+# specified, that each RAM is clocked exactly at the edges that access it, and
+# that in test mode and in scan shift every RAM is clocked at every edge. It
+# counts for coverage and mutants only, since gate-level netlists keep no gate
+# instance.
 [[extra_bench]]
 top       = "douz_gme_tb"
 files     = ["tb/douz_gme_tb.sv", "tb/douz_gme_gates.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload", "+test=back_to_back +seed=3", "+test=solver", "+test=reset_core",
-             "+test=backpressure +seed=7"]
+             "+test=backpressure +seed=7", "+test=ram_test_enable"]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -180,3 +183,27 @@ patch   = "tests/signoff/faults/latency_expected.patch"
 command = "make own_latency THREADS=3"
 says    = "latency: FAIL"
 needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v"]
+
+# The gate bench must fail on a copy whose RAM gate enables are stuck high,
+# and its test mode run on a copy whose RAM gates have their test enable tied
+# low.
+[[fault]]
+name    = "ram_gate_stuck"
+patch   = "tests/signoff/faults/ram_gate_stuck.patch"
+command = "make gate_bench"
+says    = "gate_bench: FAIL"
+
+[[fault]]
+name    = "ram_gate_test_low"
+patch   = "tests/signoff/faults/ram_gate_test_low.patch"
+command = "make gate_bench GATE_TEST=+test=ram_test_enable"
+says    = "gate_bench: FAIL"
+
+# The proof of the synthesized netlist against the RTL must fail on a copy in
+# which the first field bank's gate takes the second bank's chip enable.
+[[fault]]
+name    = "ram_gate_enable_swap"
+build   = "python3 tests/signoff/faults/ram_gate_enable_swap.py build/syn/douz_gme.v"
+command = "make equiv_proof"
+says    = "equivalence: FAIL"
+needs   = ["build/syn/douz_gme.v", "build/syn/stages/*"]

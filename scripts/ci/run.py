@@ -11,15 +11,12 @@ import sys
 import time
 
 SIGNOFF_CONFIG = "signoff/douz_gme.toml"
-ECO_CONFIG = "signoff/douz_gme_ram_gates.toml"
 
 # name, command, steps it needs, time-out in seconds
 STEPS = [
     ("function", ["signoff", "run", SIGNOFF_CONFIG, "--only", "lock,design,bench,coverage,mutants",
                   "-j", "8", "--out", "build/ci/function"], [], 1800),
-    ("eco-patches", ["make", "eco_src"], [], 120),
-    ("eco-function", ["signoff", "run", ECO_CONFIG, "--only", "design,bench", "-j", "8",
-                      "--out", "build/ci/eco_function"], ["eco-patches"], 900),
+    ("gate-bench", ["make", "gate_bench", "GATE_TEST=+test=ram_test_enable"], [], 600),
     ("model", ["python3", "-m", "pytest", "-q", "tests/model"], [], 300),
     ("cases", ["sh", "-c", "python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases"], [], 300),
     ("synthesis", ["make", "synth"], [], 600),
@@ -28,7 +25,6 @@ STEPS = [
     ("layout", ["make", "check_layout"], ["placement"], 300),
     ("vt-share", ["make", "vt"], ["placement"], 60),
     ("equivalence", ["make", "equiv"], ["placement"], 900),
-    ("eco-netlist", ["make", "eco_netlist_equiv"], ["synthesis", "eco-patches"], 900),
     ("early", ["make", "early"], ["placement"], 600),
 ]
 

@@ -33,10 +33,15 @@ OWN_LAT_ACC         ?= 17
 OWN_LAT_MAX         ?= 40
 OWN_RESET_CYCLES    ?= 8
 
-# OWN_POWER_RUN = 0 judges the activity of the last power run again, without
-# simulating. OWN_POWER_ARGS adds bounds on the whole block's power.
+# The whole block's idle power, RAMs included, and its full-load power are
+# bounded too (release 1.1 drew 3.00 and 24.93 mW), and no RAM clock edge may
+# fall in the idle window. OWN_POWER_RUN = 0 judges the activity of the last
+# power run again, without simulating.
+OWN_IDLE_BLOCK_MW   ?= 4.0
+OWN_LOAD_BLOCK_MW   ?= 24.93
 OWN_POWER_RUN       ?= 1
-OWN_POWER_ARGS      ?=
+OWN_POWER_ARGS      ?= --block-idle-max-mw $(OWN_IDLE_BLOCK_MW) --block-load-max-mw $(OWN_LOAD_BLOCK_MW) \
+                       --ram-clocks
 
 # ------------------------------------------------------------------------------
 # Tools

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # deliberate test bug: the first field bank's RAM gate takes the second bank's chip enable
 # ============================================================================
-# ram_gate_enable_swap.py  Fault in the ECO netlist, in place
+# ram_gate_enable_swap.py  Fault in the synthesized netlist, in place
 # ============================================================================
 import re
 import sys

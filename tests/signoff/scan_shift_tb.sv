@@ -57,11 +57,37 @@ module scan_shift_tb;
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
   // --------------------------------------------------------------------------
-  // Chain lengths
+  // RAM clock pins
   // --------------------------------------------------------------------------
-  int length [CHAINS];
-  int longest;
-  int seed;
+  // scan_shift_rams is written for each netlist by the script. It drives bit
+  // N of ram_clk from the clk pin of the Nth RAM macro that it found, and the
+  // plusargs rams and ramN give the count and the instance names.
+  localparam int MAX_RAMS = 32;
+
+  wire [MAX_RAMS-1:0] ram_clk;
+  bit                 counting = 1'b0;
+  int                 ram_rises   [MAX_RAMS];
+  int                 ram_unknown [MAX_RAMS];
+
+  scan_shift_rams rams (.ram_clk(ram_clk));
+
+  for (genvar ram = 0; ram < MAX_RAMS; ram++) begin : g_ram
+    always @(ram_clk[ram]) begin
+      if (counting) begin
+        if (ram_clk[ram] === 1'b1) ram_rises[ram]++;
+        else if (ram_clk[ram] !== 1'b0) ram_unknown[ram]++;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Chain lengths and RAM names
+  // --------------------------------------------------------------------------
+  int    length [CHAINS];
+  int    longest;
+  int    seed;
+  int    ram_count;
+  string ram_name [MAX_RAMS];
 
   initial begin
     longest = 0;
@@ -73,6 +99,17 @@ module scan_shift_tb;
       if (length[chain] > longest) longest = length[chain];
     end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+
+    if (!$value$plusargs("rams=%d", ram_count) || ram_count < 1 || ram_count > MAX_RAMS) begin
+      $display("SCAN FAIL no RAM list (+rams=1 to %0d)", MAX_RAMS);
+      $finish;
+    end
+    for (int ram = 0; ram < ram_count; ram++) begin
+      if (!$value$plusargs($sformatf("ram%0d=%%s", ram), ram_name[ram])) begin
+        $display("SCAN FAIL no name for RAM %0d", ram);
+        $finish;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -98,6 +135,7 @@ module scan_shift_tb;
     void'($urandom(seed));
 
     @(negedge clk);
+    counting = 1'b1;
     for (int edge_index = 1; edge_index <= shifts; edge_index++) begin
       sent[edge_index] = 16'($urandom());
       scan_in = sent[edge_index];
@@ -117,17 +155,31 @@ module scan_shift_tb;
         end
       end
     end
+    counting = 1'b0;
 
     begin
       int failed;
+      int failed_rams;
       failed = 0;
+      failed_rams = 0;
       for (int chain = 0; chain < CHAINS; chain++) begin
         $display("chain %2d length %4d %s compared %4d mismatches %4d", chain, length[chain],
                  length[chain][0] ? "inverting    " : "non-inverting", compared[chain], mismatches[chain]);
         if (mismatches[chain] != 0 || compared[chain] == 0) failed++;
       end
-      if (failed == 0) $display("SCAN PASS %0d chains, %0d shifts", CHAINS, shifts);
-      else $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
+
+      // Every shift edge must reach every RAM clock pin
+      for (int ram = 0; ram < ram_count; ram++) begin
+        $display("ram %s clk rises %0d of %0d shift edges, unknown %0d", ram_name[ram], ram_rises[ram], shifts,
+                 ram_unknown[ram]);
+        if (ram_rises[ram] != shifts || ram_unknown[ram] != 0) failed_rams++;
+      end
+
+      if (failed == 0 && failed_rams == 0) begin
+        $display("SCAN PASS %0d chains, %0d RAM clocks, %0d shifts", CHAINS, ram_count, shifts);
+      end else begin
+        $display("SCAN FAIL %0d of %0d chains, %0d of %0d RAM clocks", failed, CHAINS, failed_rams, ram_count);
+      end
     end
     $finish;
   end

@@ -152,30 +152,26 @@ source $::env(FLOW_DIR)/channel_taps.tcl
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# The vector stream enters the west edge's upper part, nearest the field
-# RAMs, and the register file its lower part. The result stream leaves the
-# east edge below the weight RAM. Test, clock and reset pins are on the
-# south edge.
-set ports_west {}
-set ports_east {}
-set ports_south {}
+# The pins are frozen with the outline. The vector stream enters the west
+# edge's upper part, nearest the field RAMs, and the register file its lower
+# part. The result stream leaves the east edge below the weight RAM. Test,
+# clock, reset and scan pins are on the south edge.
+source $::env(FLOW_DIR)/pins.tcl
+set tech [ord::get_db_tech]
+foreach pin $frozen_pins {
+    lassign $pin name layer x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: no port $name"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+}
 foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    switch -glob $name {
-        vec_* - cfg_* { lappend ports_west $name }
-        res_*         { lappend ports_east $name }
-        default       { lappend ports_south $name }
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        error "floorplan: port [$bterm getName] has no frozen pin"
     }
 }
-set vec_ports [lsearch -all -inline -glob $ports_west vec_*]
-set cfg_ports [lsearch -all -inline -glob $ports_west cfg_*]
-set west_split [expr {$core_y0 + $::env(PIN_WEST_SPLIT) * ($core_y1 - $core_y0)}]
-set east_top [expr {$weight_y - $::env(MACRO_ROWS_HALO_Y)}]
-set_io_pin_constraint -pin_names $vec_ports -region left:[format %.3f-%.3f $west_split $core_y1]
-set_io_pin_constraint -pin_names $cfg_ports -region left:[format %.3f-%.3f $core_y0 $west_split]
-set_io_pin_constraint -pin_names $ports_east -region right:[format %.3f-%.3f $core_y0 $east_top]
-set_io_pin_constraint -pin_names $ports_south -region bottom:[format %.3f-%.3f $core_x0 $core_x1]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 5
 
 save_stage 1_1_floorplan

@@ -69,9 +69,6 @@ export MACRO_ROWS_HALO_Y      = 2.16
 export TAP_CELL_NAME          = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE           = 25
 export TAP_REACH              = 25
-export PIN_WEST_SPLIT         = 0.55
-export IO_PLACER_H            = M4
-export IO_PLACER_V            = M5
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
@@ -173,7 +170,8 @@ FORCE:
 
 $(PNR_DIR)/1_1_floorplan.odb: $(NETLIST) $(SDC_FILE) $(wildcard constraints/*.sdc) $(PNR_DIR)/inputs.txt \
                               $(FLOW_DIR)/flow.mk $(FLOW_DIR)/setup.tcl \
-                              $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/channel_taps.tcl
+                              $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/channel_taps.tcl \
+                              $(FLOW_DIR)/pins.tcl
 	$(call PNR_STAGE,floorplan,1_1_floorplan)
 
 $(PNR_DIR)/1_2_pdn.odb: $(PNR_DIR)/1_1_floorplan.odb $(FLOW_DIR)/pdn.tcl
@@ -253,7 +251,7 @@ final: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.png
 # ----------------------------------------------------------------------------
 check_layout: $(PNR_DIR)/2_place.odb check_layout_broken
 	python3 scripts/layout/check_floorplan.py $(PNR_DIR)/2_place.def \
-	  --flow $(FLOW_DIR)/flow.mk --chains $(PNR_DIR)/scan_chains.txt
+	  --flow $(FLOW_DIR)/flow.mk --chains $(PNR_DIR)/scan_chains_placed.txt
 
 # The checker must reject a layout that breaks the rules, and name each rule
 check_layout_broken:

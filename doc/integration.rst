@@ -21,20 +21,19 @@ ports are specified in the Douz-GME interface specification, and its
 arithmetic, clocking and floorplan in the Douz-GME specification. These notes
 give what the top level needs to place, feed, clock and time the block.
 
-These notes describe release 1.1, whose layout is that of release 1.0 with a
-clock gate in front of each RAM (section RAM clock gates of the Douz-GME
-specification). The ports, outline, pins, supplies and constraints are those
-of release 1.0. The figures in these notes are read from the final layout of
-release 1.1 and from the hand-off sessions of the views below, at the slow
-(SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)
-corners.
+Each RAM is clocked through a clock gate of its own, which passes only the
+edges that access the RAM (section RAM clock gates of the Douz-GME
+specification). The ports, outline, pins, macro placement, supplies and
+constraints are those of release 1.1. The measured figures in these notes are
+those of the final layout of release 1.1 (runs r15 and r19) and of the
+hand-off sessions of its views, at the slow (SS, 0.63 V, 100 C), typical (TT,
+0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners.
 
 Views
 =====
 
-``make final`` builds release 1.0's routed layout in build/pnr/, ``make
-eco_final`` release 1.1's in build/eco/pnr/ from it, and ``make handoff`` then
-writes the hand-off views from release 1.1's layout into build/handoff/. The hand-off never
+``make final`` builds the routed layout in build/pnr/, and ``make handoff``
+then writes the hand-off views from it into build/handoff/. The hand-off never
 starts the layout flow itself and stops while the final layout is missing. The
 views are listed in the following table.
 
@@ -139,14 +138,13 @@ The block has two clocks, clk_core at 0.889 ns (1.125 GHz) and clk_cfg at
 1.778 ns (562.5 MHz). They must come from one source, phase aligned, with
 clk_cfg rising on every second rising edge of clk_core, because every path
 between them is timed as synchronous and no crossing has a synchroniser. The
-insertion delays of the final layout (run r15) are given in the following
-table, from the clock pin to the registers' clock pins, early and late
-derates included. The mean is that of the sign-off timing sessions, with the
-clock pins driven as in section 7, and the least and greatest arrivals are
-from the project's clock report. The earliest clk_core sinks are the enable
-registers of the root clock gates and the latest are RAM clock pins, which
-their gates clock 7 to 12 ps later at SS than release 1.0's leaf buffers did
-(377.0 ps at most). The port budgets count from the mean.
+insertion delays of the final layout of release 1.1 (run r15) are given in
+the following table, from the clock pin to the registers' clock pins, early
+and late derates included. The mean is that of the sign-off timing sessions,
+with the clock pins driven as in section 7, and the least and greatest
+arrivals are from the project's clock report. In that layout the earliest
+clk_core sinks are the enable registers of the root clock gates and the
+latest are RAM clock pins. The port budgets count from the mean.
 
 ======  ========  =====================  ===================
 Corner  Clock     Mean at registers      Least to greatest
@@ -290,8 +288,8 @@ root clock gates u_gate_pipe.u_icg, u_gate_solver.u_icg, u_gate_writer.u_icg
 and u_gate_result.u_icg. It holds each gate's gated clock net (the gate's
 switching power), the clock tree below the gate and the registers that it
 clocks. The tree is traced from each gate's output through every cell whose
-outputs are all clocks. No RAM is clocked behind a root gate. From release
-1.1 each RAM has a gate of its own, and the RAM power is reported apart.
+outputs are all clocks. No RAM is clocked behind a root gate. Each RAM has a
+gate of its own, and the RAM power is reported apart.
 
 The figures of the release 1.1 layout (run r15) are given in the following
 table in mW, with those of release 1.0 (run r13) beside them. The own power
@@ -311,20 +309,21 @@ Block (estimate)               24.932    3.003  12.0%       48.282, 30.428
 ==========================  =========  =======  ==========  ==================
 
 Idle standard-cell power is 9.3% of full load, against the specification's
-limit of 15%, and the whole block draws 3.003 mW in idle, against release
-1.1's bound of 4.0 mW. Behind the four root gates sit 9,125 registers and
+limit of 15%, and the whole block draws 3.003 mW in idle, against the block's
+idle bound of 4.0 mW. Behind the four root gates sit 9,125 registers and
 458 tree cells, 49.2% of the standard-cell power at full load. Their power falls to 0.057 mW
 in idle, and what remains is the ungated part of the clock tree with its
 registers, and leakage.
 
 The RAM figures are estimates, because they rest on the RAMs' typical-only
 Liberty views. Both views give every RAM the same energy for each clock edge
-and the same leakage (0.129 mW). In release 1.0 the RAM clocks ran in idle,
-so the RAM power hardly changed between the windows. In release 1.1 a RAM is
-clocked only at its accesses: 10,871 edges over the nine RAMs in the
-full-load window and none in idle, where the RAMs draw their leakage alone.
-The clock branches that feed the nine gates, and the gates' latches, still
-run in idle and count among the standard cells.
+and the same leakage (0.129 mW). A RAM is clocked only at its accesses, and
+in the layout of release 1.1 the nine RAMs received 10,871 edges in the
+full-load window and none in idle, where they draw their leakage alone.
+Without the gates (release 1.0) the RAM power hardly changed between the
+windows, as the last column shows. The clock branches that feed the nine
+gates, and the gates' latches, still run in idle and count among the standard
+cells.
 
 ``make handoff`` reads both reports back and fails on a missing report, a
 missing header line or section, or a figure that is not a number.
@@ -339,9 +338,10 @@ Douz-GME specification.
 
 The shift mode runs both clocks at 5.0 ns (200 MHz), rising together, with
 test_mode and scan_en held high by the tester for the whole shift. In
-test_mode each reset pin reaches every register of its domain directly. The
-test ports are specified in section Test ports of the Douz-GME interface
-specification.
+test_mode each reset pin reaches every register of its domain directly.
+While test_mode or scan_en is high, every root and RAM clock gate is open, so
+the RAMs receive every clk_core edge. The test ports are specified in section
+Test ports of the Douz-GME interface specification.
 
 Routing over the block
 ======================

@@ -528,6 +528,6 @@ Test ports
 The scan ports serve the 16 scan chains (chain i from scan_in[i] to
 scan_out[i]). In the RTL scan_out is tied low and scan_in is unused until the
 chains are stitched. In the shift mode both clocks run at 5.0 ns, test_mode and
-scan_en are high, every root clock gate is open and both resets follow their
-pins. Each chain inverts the data at each flop. test_mode is static and must be
-low, with scan_en, in functional operation.
+scan_en are high, every root and RAM clock gate is open and both resets follow
+their pins. Each chain inverts the data at each flop. test_mode is static and
+must be low, with scan_en, in functional operation.

@@ -91,7 +91,7 @@ signoff: final
 	  || { echo "signoff/$(DESIGN).bumps.toml differs from $(BUILD)/bumps.toml"; exit 1; }
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & run=$$!; \
-	  $(MAKE) --no-print-directory own_checks THREADS=3 || status=1; \
+	  $(MAKE) --no-print-directory -k own_checks THREADS=3 || status=1; \
 	  wait $$run || status=1; \
 	  grep -E "^(FAIL|OPEN|SIGNOFF)" $(BUILD)/signoff.log || tail -5 $(BUILD)/signoff.log; \
 	  $(MAKE) --no-print-directory handoff || status=1; exit $$status

@@ -222,3 +222,98 @@ G8   The clk_cfg reset claim rests   low       Section 7.3 states that the     r
      configuration is not copied
      continuously.
 ===  ==============================  ========  ==============================  ================================
+
+Review of the clock tree and hold plan
+======================================
+
+Release 1.2 builds the clock trees and the hold repair anew (section Clock
+tree of the Douz-GME specification). The sections Clocks, Root clock gates,
+RAM clock gates, Clock tree and Resets were reviewed against the requirements
+alone, with the sign-off limits and the port budgets, and the numbers were
+checked on the first layout of release 1.2 (run r22). The reviewer worked hold
+at FF into a field RAM and into the weight RAM, a scan chain that passes from
+one root gate's branch to another's in shift at FF, a root gate's enable path
+at SS, the port budgets when the mean arrival moves, and the paths between
+clk_cfg and clk_core after the balance. Hold into both RAMs, the shift path
+across root gates (+4.8 ps), the pipeline gate's enable path (+166 ps at SS),
+the port budgets inside the block and the paths between the clocks both ways
+held. The faults that were shown are listed in the following table. Run r23
+is release 1.2's sign-off run (runs/).
+
+===  ==============================  ========  ==============================  ================================
+#    Failing case                    Severity  Fix                             Test or run
+===  ==============================  ========  ==============================  ================================
+C1   The writer gate's enable        high      Section Clock tree states the   Sign-off clocks check, port skew
+     register, as the sections                 exception: the writer's gate    at SS, TT and FF (r23: 2.8 ps
+     put it, is either a cycle                 clocks 16 registers and hangs   early at SS). Bench runs
+     late (if it samples the input             deep in the tree, and its       back_to_back and workload.
+     register) or, sampling                    enable register, a port         Not covered: no own check fixes
+     vec_tvalid at the root, a                 register, arrives near the      the gate's level, which the
+     port register 142 ps from the             mean. Root clock gates now      tree builder chooses
+     mean at SS, over the 44.45 ps             names that section.
+     bar.
+
+C2   The clk_cfg offset was given    medium    Section Clock tree gives both   Sign-off slack at every corner,
+     for SS only; on the layout                means and their difference at   paths between the clocks both
+     clk_cfg leads at FF, so the               SS, TT and FF. The delay cells  ways (r23). Not done: SLVT
+     hold-critical direction there             stay BUFx2 LVT.                 delay cells that track the tree
+     is clk_cfg to clk_core.
+
+C3   The mean arrival moved about    medium    The integration notes give      Sign-off port budgets against
+     90 ps at SS from release 1.1,             each clock's mean at SS, TT     the mean at every corner (r23).
+     and an integrator balanced to             and FF beside release 1.1's,    Not covered: a check at the
+     1.1 would lose about 90 ps of             and section Clock tree says     chip top with the new views
+     input setup.                              that the clock pins must be
+                                               balanced to them.
+
+C4   The classes left out output     medium    Output ports added as a class,  Sign-off output hold at FF (r23)
+     ports: a launching register               and the derate of the
+     44.45 ps before the mean                  reference register's clock
+     gives about -12 ps of output              path (5% of the mean) is
+     hold at FF.                               stated.
+
+C5   The RAM clock target was        low       Section Clock tree states the   Sign-off hold and setup on the
+     stated at SS against the                  requirement at FF against the   RAM pins at SS and FF (r23)
+     mean, while hold is checked               earliest launching register
+     at FF against the launching               and the cost to the setup
+     registers, and the lead                   paths into the RAMs.
+     shrinks from SS to FF.
+
+C6   The cell table did not match    medium    The table gives the cells and   r23 layout: cell list in the
+     the layout: the tree builder              levels that the flow builds.    record. Not covered: no own
+     and repair resize the gates                                               check of gate cells and levels
+     (ICGx3 to ICGx8DC) and one
+     gate was LVT.
+
+C7   The enable budget of 470 ps     low       Rederived with the new          Sign-off setup of the enable
+     used a 300 ps insertion and               arrivals: about 520 ps, of      registers at SS (r23)
+     90 ps of clock-to-output and              which the pipeline's enable
+     setup.                                    logic takes about 390 ps.
+
+C8   The margins came from release   medium    Margins measured again on the   compare_slacks of r22 against
+     1.1's tree, and the clk_cfg               first release 1.2 layout        its sign-off timing; r23 sign-off
+     shift alone can make the tree             (r22); the larger of the two    slack (record r23)
+     stage's setup estimate                    measures sets each margin
+     optimistic.                               (global route hold 10 ps,
+                                               setup 4 ps, routed setup 1
+                                               ps).
+
+C9   The scan class left out the     low       Section Clock tree lists them.  Sign-off shift hold at FF (r23).
+     enable registers (up to 91 ps             The copies stay out of the      Not covered: the register copies
+     of skew), the register copies             chains, as in releases 1.0 and  are not observable by scan
+     on other leaves, and the                  1.1.
+     paths between root gate
+     branches.
+
+C10  The RAM gate's enable was       low       Section RAM clock gates gives   Sign-off gating checks at SS
+     said to need the gate's                   the gate's delay plus the       (r23)
+     delay of lead; the gate's                 difference of setup times.
+     setup of 68.8 ps against the
+     RAM's 50 ps adds about 19 ps.
+
+C11  Wording: "balanced" against a   low       Reworded.                       none
+     stated offset, an estimate
+     that did not match the
+     figures, and mixed section
+     references.
+===  ==============================  ========  ==============================  ================================

@@ -54,8 +54,8 @@ gme_seq          Fit and pass sequencer, root clock-gate enables
 gme_weight_map   Packs 32 map bytes per word and writes the weight RAM
 gme_res_out      Result stream master
 gme_cfg_regs     AXI4-Lite slave, register file, crossings from the core
-gme_field_ram    Wrapper of fakeram7_2048x39
-gme_weight_ram   Wrapper of fakeram7_256x256
+gme_field_ram    Wrapper of fakeram7_2048x39 and its clock gate
+gme_weight_ram   Wrapper of fakeram7_256x256 and its clock gate
 gme_clock_gate   Wrapper of the integrated clock-gating cell
 gme_reset_sync   Two-flop reset synchroniser with test bypass
 ===============  ==========================================================================
@@ -505,8 +505,8 @@ Memories
 The field buffer is eight fakeram7_2048x39 macros. Half 0 is banks 0 to 3 and
 half 1 is banks 4 to 7. Vector n of a field is stored in bank n[12:11] of its
 half at address n[10:0], so a pass reads one bank at a time and the other banks
-hold ce_in low. From release 1.1 a bank that holds ce_in low receives no clock
-edge (section 7.3). The weight map is one fakeram7_256x256. Word k (0 to 254) holds
+hold ce_in low. A bank that holds ce_in low receives no clock edge
+(section 7.3). The weight map is one fakeram7_256x256. Word k (0 to 254) holds
 the map bytes of blocks 32k to 32k + 31, byte j in bits 8j + 7 to 8j. Both RAMs
 have a one-cycle read and no write mask, and a write replaces the whole word.
 
@@ -536,8 +536,8 @@ clk_cfg   1.778 ns  562.5 MHz   AXI4-Lite slave and register file
 ========  ========  ==========  ==============================================
 
 clk_cfg rises with every second rising edge of clk_core. The two trees are
-balanced against each other, because the paths between them are timed with the
-skew of both.
+built to similar mean arrivals, and the paths between them are timed with the
+arrivals of both (section Clock tree).
 
 Root clock gates
 ----------------
@@ -566,22 +566,25 @@ accepted while the writer's clock is stopped is held until the writer's first
 gated edge. The test enable of every gate is tied to test_mode or scan_en, so
 scan shift reaches every register.
 
-The gates are at the root, so they receive the clock before any register does.
-Their enable registers are clocked from the root too and placed beside the
-gates. The logic that feeds an enable register is launched from registers at
-the leaves of the tree, so it has the period less the insertion delay. With a
-planned insertion delay of 300 ps, 27 ps of uncertainty and about 90 ps of
-clock-to-output and setup, about 470 ps remain for that logic. The enable
-registers hold simple decoded state for this reason.
+The gates are near the root, so they receive the clock before the registers
+behind them. Their enable registers are clocked from the gates' own clock nets
+and placed beside the gates (section Clock tree gives the writer's gate, which
+is the exception). The logic that feeds an enable register is launched from
+registers at the leaves of the tree, so it has the period less the difference
+of the two clock arrivals. With the leaves at up to 277 ps late at SS, the
+pipeline's enable register at 83 ps, 27 ps of uncertainty and about 135 ps of
+clock-to-output and setup, about 520 ps remain for that logic. The
+pipeline's enable logic takes about 390 ps (run r22).
 
 RAM clock gates
 ---------------
 
-From release 1.1 every RAM has a clock gate of its own, a ``gme_clock_gate``
-inside its wrapper (``gme_field_ram``, ``gme_weight_ram``). The gate's enable
-is the RAM's chip enable ce_in, so a RAM receives a rising edge of clk_core
-exactly at the edges that access it, and no other. The nine gates are given in
-the following table.
+Every RAM has a clock gate of its own, a ``gme_clock_gate`` named
+``u_ram_gate`` inside its wrapper (``gme_field_ram``, ``gme_weight_ram``). The
+gate's enable is the RAM's chip enable (the wrapper's ce, which drives the
+macro's ce_in), so a RAM receives a rising edge of clk_core exactly at the
+edges that access it, and no other. Its test enable is test_mode or scan_en,
+as at the root gates. The nine gates are given in the following table.
 
 =============  ==============================  =============================================
 Gate           RAM                             Enable (ce_in)
@@ -609,14 +612,12 @@ the fitting half for its 2,048 (or 2,016) reads, one edge every K = 3 cycles at
 RAM passes 255 edges for the map writes of a final pass and 1,020 for a result
 frame with MAP_VALID = 1, one read for each of its map beats.
 
-The enables are the chip enables of release 1.0, and no access moves. A RAM
-that is not accessed did nothing at an edge in release 1.0 but leave its read
-data undefined, and no register read it there. With the gate, the read data
-holds the last word read until the next access. The design reads a RAM's
-data only in the cycle after the read edge, and the ECO leaves that logic as
-it is. The fit latency (156,182
-cycles for the six-pass workload fit) and the field read to accumulator
-latency (17 cycles) are unchanged.
+The enables are the chip enables themselves, so the gates move no access and
+add no cycle. The fit latency (section 5.2) and the field read to accumulator
+latency (section 3.1) do not depend on them. At an edge without an access an
+ungated RAM would only leave its read data undefined. With the gate the read
+data hold the last word read until the next access. The design reads a RAM's
+data only in the cycle after the read edge, so the held word is never used.
 
 The cases in which the gates interact with the rest of the design are given in
 the following table.
@@ -627,7 +628,7 @@ Case                                      Behaviour of the RAM gates
 first write after idle                    A beat taken into the input register at one edge is
                                           written at the next. The register's valid bit raises the
                                           bank's enable in the cycle between, and the gate passes
-                                          the writing edge, as in release 1.0.
+                                          the writing edge.
 half switch                               The writer and the reader select banks by their own half,
                                           and the half states never give both the same half, so
                                           every bank's gate follows its own accesses and no gate
@@ -644,24 +645,161 @@ core reset in mid-access                  The enable falls once the registers th
                                           reset: the writer's input register at edge 3 of the
                                           reset sequence, the read issue, weight map and result
                                           stream registers at edge 4, which the root gates pass
-                                          because the reset holds them open (section 7.4). An
-                                          access in those cycles is made as in release 1.0. After
-                                          the reset the RAM gates stay closed until the first
-                                          access.
+                                          because the reset holds them open (section Resets). An
+                                          access in those cycles is made, because its enable opens
+                                          the gate. After the reset the RAM gates stay closed until
+                                          the first access.
 clk_cfg reset                             No RAM is read or written from clk_cfg, so the gates are
                                           not affected. The core samples the committed set only at
                                           a fit start, so a fit and its frame in progress go on.
-test mode and scan shift                  The gate's test enable is test_mode or scan_en, as at the
-                                          root gates, so every RAM receives every clk_core edge and
-                                          ce_in decides as in release 1.0.
+test mode and scan shift                  The gate's test enable is test_mode or scan_en, so every
+                                          RAM receives every clk_core edge, and ce_in alone decides
+                                          whether the edge accesses the RAM.
 ========================================  ===========================================================
 
-Each gate takes the place of its RAM's leaf clock buffer beside the RAM's clock
-pin, and is fed from the same clock net, so the RAM clock keeps its path
-through the tree. With the gate cell ICGx5_ASAP7_75t_SL it arrives 7 to 12 ps
-after its release 1.0 arrival at SS (run r15). The enable is due at the gate's latch,
-whose clock pin is one cell earlier than the RAM's clock pin, so the enable
-path has that cell's delay less time than the ce_in path of release 1.0.
+The enable is due at the gate's latch, which closes at the rising edge of the
+gate's clock pin. That edge comes the gate's delay ahead of the edge at the
+RAM's clock pin, and the gate's setup time (up to 69 ps for ICGx8DC at SS) is
+longer than the RAM's 50 ps, so ce_in must reach the gate earlier than the
+RAM by the gate's delay and the difference of the two setup times, about
+45 ps at SS.
+
+Clock tree
+----------
+
+The clock trees are built after the register copies and before global
+routing. Their structure follows from the sinks of each clock, and each class
+of hold check is met by that structure where it can be, so that hold repair
+pads only what the structure leaves. The classes and their causes were
+measured on the release 1.1 layout (run r21).
+
+The clk_core tree has four parts, listed in the following table with the
+cells of the release 1.2 layout (run r23).
+
+==================  ============================================  ==================================
+Part                Cells                                         Placement
+==================  ============================================  ==================================
+root                a BUFx12f SLVT buffer on the clock pin        beside the pin on the south edge
+root gates          ICGx5 SLVT to start with, sized by the tree   on the trunk nets, two or three
+                    builder and the repairs (ICGx3 to ICGx8DC)    levels below the root
+register tree       BUFx4, BUFx8 and BUFx12f SLVT buffers, leaf   built by the tree builder, at most
+                    clusters of up to 64 sinks, buffers at most   55 ps of slew at the registers
+                    100 um apart
+RAM branch          a BUFx12f SLVT buffer on the clock pin        a tree of its own from the clock
+                    beside the root, BUFx8 and BUFx12f SLVT       pin to the nine gates, each gate
+                    buffers, the nine RAM gates (ICGx8DC SLVT)    beside its RAM's clock pin
+==================  ============================================  ==================================
+
+The enable register of each root gate is clocked from the gate's own clock
+net through one buffer and stands beside the gate. The writer's gate clocks
+only 16 registers, so the tree builder hangs it at a deep level, and its
+enable register, which samples vec_tvalid and is therefore a port register,
+arrives within the 44.45 ps that port registers may stray from the mean
+(5% of the period), 2.8 ps early at SS (run r23). The other three enable
+registers are clocked 86 to 131 ps ahead of the registers' mean at SS, the
+pipeline's earliest (run r23). The RAM gates are taken off the register tree before it is
+built. All nine hang on the RAM branch, which starts at the clock pin and not
+behind any root gate, because a RAM is accessed while any root gate may be
+closed.
+
+The tree cells are SLVT, and the VT recovery after global routing leaves every
+cell of the clock trees in the flavour that the trees were balanced with. On
+the release 1.1 layout the same tree of LVT buffers reached the registers
+44 ps later at SS (run r21). Leaf clusters of 64 sinks, against about 29 with
+the builder's own choice, and buffers at most 100 um apart cut the clock
+network's power at full load by about 0.5 mW on the estimate of the tree
+stage (run r22).
+
+The insertion delays of release 1.2 are given in the following table, as
+mean arrivals at the registers in the functional mode (run r23). The estimate
+of the tree stage puts clk_core's mean at SS about 28 ps above the sign-off
+figure, since it prices clock wires higher than extraction does.
+
+======  ==================  ==================  ==============================
+Corner  clk_core            clk_cfg             clk_cfg minus clk_core
+======  ==================  ==================  ==============================
+SS      231.2 ps            235.2 ps            +4.0 ps
+TT      177.5 ps            175.3 ps            -2.2 ps
+FF      149.7 ps            142.2 ps            -7.5 ps
+======  ==================  ==================  ==============================
+
+clk_cfg has 495 registers and the smaller tree. BUFx2 LVT cells after its
+clock pin delay it until its mean arrival at SS is within 9 ps of clk_core's
+on the estimate of the tree stage. The delay cells scale with the corner more
+than clk_core's longer wires do, so clk_cfg arrives after clk_core at SS and
+before it at FF. Paths between the clocks are timed both ways at every
+corner with these arrivals. The port budgets of each interface count from its
+own clock's mean at each corner, so an integrator must balance the block's
+clock pins to these figures and not to those of release 1.1 (section
+Insertion delay of the Douz-GME integration notes).
+
+The RAM branch clocks each RAM at the earliest that its length from the south
+edge allows. At FF every RAM clock pin must arrive no later than the earliest
+register that launches into it, since the RAM's hold time is 50 ps and a
+register's clock-to-output is about 35 ps. The setup paths into the RAMs pay
+for that lead and kept 116 ps or more on the first layout of release 1.2
+(run r22). Delay cells at the branch's start would bring the RAMs back to
+60 ps (RAM_CLOCK_LEAD) ahead of the registers' mean at SS where the branch
+came earlier than that, and on the release 1.2 layout none were needed.
+
+Hold checks fall into six classes, listed in the following table with the
+structure that meets each.
+
+==================  ================================================  ==========================================
+Class               Cause on the release 1.1 layout (run r21)         Structure in release 1.2
+==================  ================================================  ==========================================
+RAM inputs          each RAM pin was clocked up to 100 ps at FF       the RAM branch clocks every RAM ahead of
+                    after its launching registers by a copy of a      the registers' mean; the hold time that
+                    register leaf 50 to 100 um away, against a 50 ps  remains against the earliest launching
+                    hold time; the weight RAM's 255 data pins took    registers is padded
+                    1,992 buffers
+scan inputs         derate on the part of the tree that launch and    chains are ordered by clock leaf after
+                    capture flop did not share, 27 to 31 ps at FF,    the tree: each chain keeps its flops and
+                    with a nominal skew near 0                        ports, and its flops follow their leaf
+                                                                      nets, so a shift path changes leaf only
+                                                                      where one leaf's flops end
+input ports         the capturing register later than the mean        padded; the budgets are those of the
+                    arrival that the budgets count from               specification
+output ports        none padded; a launching register earlier than    padded where needed
+                    the mean loses hold at the port
+register to         paths between branches of different depth         the tree builder's balance
+register
+clock-gate          the RAM gates' enables, clocked at the gate       timed against the gate's clock pin
+enables             ahead of the RAM
+==================  ================================================  ==========================================
+
+Three kinds of shift path still change leaf. A chain passes from one root
+gate's branch to another's where its flops do, and on the release 1.2 layout
+the branches' mean arrivals at FF lie within 2 ps of each other (run r22). The
+enable registers of the root gates are clocked 53 to 85 ps ahead of the
+registers' mean at FF, and their shift paths are padded. The register copies are scan flops whose
+scan input is fed from their original's scan input, and they are in no chain.
+
+Every port budget also carries the derate of the reference register's own
+clock path, which gets no reconvergence credit: 5% either way of the mean,
+about 15 ps at FF for hold and 23 ps at SS for setup.
+
+Hold repair pads an endpoint only where its slack is under the margin of its
+stage, and keeps nothing in hand at endpoints that meet that margin. The
+margin is on top of the 8 ps of hold uncertainty (27 ps of setup uncertainty)
+that every stage applies as the sign-off timing does. Each margin is the worst
+amount by which that stage's estimate was more optimistic than the sign-off
+timing, over the endpoints that the stage repairs, on the release 1.1 layout
+(run r21) and on the first layout of release 1.2 (run r22), whichever is
+larger. The margins are given in the following table.
+
+==============================  ========  ========  ======
+Stage and check                 r21       r22       Margin
+==============================  ========  ========  ======
+hold, tree stage                4.8 ps    (1)       5 ps
+hold, global route              7.7 ps    9.2 ps    10 ps
+hold, routed repair             6.7 ps    4.2 ps    7 ps
+setup, tree and global route    0.0 ps    4.0 ps    4 ps
+setup, routed repair            -3.6 ps   0.3 ps    1 ps
+==============================  ========  ========  ======
+
+(1) The tree stage of r22 was compared on its saved database, whose endpoints
+later stages changed, so only r21's comparison on untouched endpoints counts.
 
 Resets
 ------
@@ -742,21 +880,22 @@ the full-load power. Idle means both clocks running with no fit, no vector
 traffic and no result frame. Full load means a fit in progress with the vector
 stream writing the other half.
 
-In idle the four root gates are closed and every RAM holds ce_in low. What
-remains is the clock root up to the gates, the registers on the ungated clocks
-and the leakage of every cell. Up to release 1.0 the RAM clocks ran in idle,
-and the RAMs' views charge every clock edge the same energy, so the nine RAMs
-drew 28.4 mW (estimate) in idle as at full load. From release 1.1 the RAM
-gates pass no edge in idle, and the RAMs draw their leakage of 9 x 0.129 mW
-(1.16 mW, estimate). The clock branches that feed the nine gates, and the
-gates' own latches, still run in idle and count among the standard cells.
-The requirement stays the standard-cell ratio of at most 15%. Release 1.1 adds
-two bounds on the whole block, RAMs included: at most 4.0 mW in idle, with no
-RAM clock edge in the idle window, and at most the 48.28 mW of release 1.0 at
-full load. All power figures are taken at TT, the sign-off command's power
-corner, where leakage is about a seventh of that at SS. The ungated registers are the register file on
-clk_cfg (491 scan flops and 4 synchroniser flops in run r03) and the vector
-input register, sequencer, half states and crossing registers on clk_core
+In idle the four root gates are closed, and every RAM holds ce_in low, so its
+gate is closed too. What remains is the clock root up to the gates, the
+registers on the ungated clocks and the leakage of every cell. The RAMs' views
+charge every clock edge the same energy, whether it accesses the RAM or not,
+so ungated RAM clocks would cost as much in idle as at full load (28.4 mW for
+the nine, an estimate, in release 1.0, run r13). With the gates closed the
+RAMs draw only their leakage of 9 x 0.129 mW (1.16 mW, estimate). The clock
+branches that feed the nine gates, and the gates' own latches, still run in
+idle and count among the standard cells. The requirement is the standard-cell
+ratio of at most 15%. The whole block, RAMs included, is bounded as well: at
+most 4.0 mW in idle, with no RAM clock edge in the idle window, and at most
+24.93 mW at full load, the figure of release 1.1 (run r19). All power figures
+are taken at TT, the sign-off command's power corner, where leakage is about a
+seventh of that at SS. The ungated registers are the register file on clk_cfg
+(491 scan flops and 4 synchroniser flops in run r03) and the vector input
+register, sequencer, half states and crossing registers on clk_core
 (about 450, an estimate), against about 8,600 of the 9,063 clk_core scan flops
 behind the gates. SLVT cells, which leak most, are limited to 32% of all
 cells, and LVT is unrestricted. The ratio is measured on the final netlist from
@@ -798,8 +937,8 @@ error when the netlist fills more than 52% of the core. The sign-off limits
 hold the die to at most 77,400 um2.
 
 Each field RAM is 20.33 x 166.6 um and the weight RAM 33.25 x 84.0 um. After
-the clock tree, the register copies and timing repair, run r13 reports
-40,835 um2 of cells and macros, 54% of the core.
+the clock tree, the register copies and timing repair, the layout of release
+1.0 (run r13) holds 40,835 um2 of cells and macros, 54% of the core.
 
 Placement
 ---------
@@ -874,6 +1013,12 @@ south   38     M5     clocks (2), resets (2), test_mode, scan (33)        whole 
 In run r03 the vector stream pins lie between y = 134.5 and 239.7 um, the
 AXI4-Lite pins between y = 5.1 and 134.2 um, and the result stream pins between
 y = 121.4 and 155.7 um.
+
+The pins are frozen with the outline. flow/pins.tcl, which
+scripts/layout/frozen_pins.py writes from the final layout of release 1.1,
+holds the layer and shape of every signal pin. The floorplan places exactly
+those pins and stops with an error on a port that has none. The scan ports
+therefore stay where they are when the chains are stitched again.
 
 Power grid
 ----------
@@ -964,7 +1109,8 @@ The eight reset synchroniser flops, two in each ``gme_reset_sync`` and two
 instances per domain (one for the logic and one beside the ports), are the only
 unscanned registers. scan_en reaches the scan flops through a buffer tree that
 the layout builds. The scan ports stand in the RTL with scan_out tied low until
-stitching.
+stitching. Every root and RAM clock gate is open while test_mode or scan_en is
+high, so every scan flop and every RAM is clocked at every shift edge.
 
 Sign-off
 ========
@@ -989,11 +1135,12 @@ field read to accumulator             40 cycles                 project script
 stage balance, p00 to accumulators    130 ps                    project script
 parameter clones                      listed with slack         project script
 idle over full-load power             15%                       project script
-block power in idle, TT (1.1)         4.0 mW, no RAM edge       project script
-block power at full load, TT (1.1)    48.28 mW                  project script
-RAM clocks in test mode (1.1)         every clk_core edge       gate bench
+block power in idle, TT               4.0 mW, no RAM edge       project script
+block power at full load, TT          24.93 mW                  project script
+RAM clocks in test mode               every clk_core edge       gate bench
 SLVT share of cells                   32%                       project script
 utilisation, pins, macros, chains     sections 9 and 11         layout checker
 scan shift through every chain        16 chains                 project simulation
+RAM clocks in scan shift              every shift edge          project simulation
 control outputs after reset           never unknown             four-state simulation
 ====================================  ========================  ======================

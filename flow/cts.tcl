@@ -21,18 +21,38 @@ proc find_register {name} {
 }
 
 # ----------------------------------------------------------------------------
-# Sinks taken off the tree
+# Clock gates
 # ----------------------------------------------------------------------------
-# The RAMs' clock pins would get a macro tree of their own, clocked well
-# ahead of their registers, so they join a register leaf after the tree.
-# The gate enable registers join the clock net of their gate, so that they
-# launch with the gate's early clock.
-set ram_pins {}
+# The RTL instantiates the smallest gate cell. Root gates drive whole
+# branches and RAM gates the macro pins, so both start from a strong SLVT
+# cell, which the tree builder and the repairs then size by load.
+foreach gate_name $::env(CLOCK_GATES) {
+    [$block findInst $gate_name] swapMaster [$db findMaster $::env(ROOT_GATE_CELL)]
+}
+
+# Each RAM gate stands beside its RAM's clock pin and is taken off the
+# register tree. The nine gates get a branch of their own after, which clocks
+# the RAMs ahead of the registers (section Clock tree of the specification).
+set ram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    lappend ram_pins [list $pin [[$pin getNet] getName]]
-    $pin disconnect
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$inst getName] is clocked by [$gate getName], not by a clock gate"
+    }
+    $gate swapMaster [$db findMaster $::env(RAM_GATE_CELL)]
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set ram_box [$inst getBBox]
+    set halo [um $::env(MACRO_ROWS_HALO_X)]
+    if {$pin_x < [$ram_box xCenter]} {
+        set x [expr {[$ram_box xMin] - $halo - [[$gate getMaster] getWidth]}]
+    } else {
+        set x [expr {[$ram_box xMax] + $halo}]
+    }
+    $gate setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - [um 2])}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] disconnect
+    lappend ram_gates [list $inst $gate]
 }
 
 set enable_registers {}
@@ -51,78 +71,8 @@ foreach gate_name $::env(CLOCK_GATES) enable_name $::env(GATE_ENABLES) {
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -max_skew $::env(CTS_MAX_SKEW)
-
-# ----------------------------------------------------------------------------
-# RAM clocks
-# ----------------------------------------------------------------------------
-# A RAM gets a leaf buffer of its own, a copy of the driver of the nearest
-# register leaf of its old clock and fed from the same net, so that it is
-# clocked with the registers. Leaves are found from the old
-# net through the tree's buffers and inverters, never through a clock gate.
-proc tree_leaves {net} {
-    set leaves {}
-    set registers 0
-    set gated 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-            set output [$inst findITerm Y]
-            if {[$output getNet] ne "NULL"} {
-                lappend leaves {*}[tree_leaves [$output getNet]]
-            }
-        } elseif {[string match ICG* [$master getName]]} {
-            set gated 1
-        } elseif {[$master isSequential] && ![$master isBlock]} {
-            incr registers
-        }
-    }
-    if {$registers > 0 && !$gated} {
-        lappend leaves $net
-    }
-    return $leaves
-}
-
-set ram_index 0
-foreach item $ram_pins {
-    lassign $item pin old_name
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set best ""
-    set near 1e30
-    foreach leaf [tree_leaves [$block findNet $old_name]] {
-        set driver [[$leaf getFirstOutput] getInst]
-        set at [$driver getBBox]
-        set distance [expr {abs([$at xCenter] - $pin_x) + abs([$at yCenter] - $pin_y)}]
-        if {$distance < $near} {
-            set near $distance
-            set best $driver
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no register leaf of $old_name for [[$pin getInst] getName]"
-    }
-
-    # The net takes another name than its buffer, because a netlist reader
-    # refuses a cell and a wire of one name
-    set name "clkbuf_ram_$ram_index"
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    set net [odb::dbNet_create $block "clk_ram_$ram_index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    # Halfway, so that neither the leaf's input net nor the buffer's output
-    # carries the whole way
-    set at [$best getBBox]
-    $buffer setLocation [expr {([$at xCenter] + $pin_x) / 2}] \
-        [expr {min(([$at yCenter] + $pin_y) / 2, [[$block getCoreArea] yMax] - [um 2])}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s on %s, a copy of %s %.1f um away" [[$pin getInst] getName] $name \
-        [$best getName] [dbu $near]]
-    incr ram_index
-}
+    -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -max_skew $::env(CTS_MAX_SKEW) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 
 # ----------------------------------------------------------------------------
 # Gate enables
@@ -164,7 +114,7 @@ report_clock_skew
 report_clock_latency -include_internal_latency
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Constraints behind the tree
 # ----------------------------------------------------------------------------
 # The constraints are read again with the tree in place, so that the port
 # budgets count from the registers' mean arrival.
@@ -172,6 +122,184 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# RAM clocks
+# ----------------------------------------------------------------------------
+# The RAM gates' branch starts at the clock port, beside the root buffer of
+# the register tree, and gets a tree of its own. Its natural arrival is the
+# earliest that its length from the south edge allows. Delay cells at its start
+# would bring the RAMs back to RAM_CLOCK_LEAD ahead of the registers where it
+# comes earlier than that.
+proc arrival {pin_name} {
+    get_property [get_pins $pin_name] arrival_max_rise
+}
+
+proc ram_mean {} {
+    global ram_gates
+    set sum 0
+    foreach item $ram_gates {
+        set sum [expr {$sum + [arrival "[[lindex $item 0] getName]/clk"]}]
+    }
+    expr {$sum / [llength $ram_gates]}
+}
+
+set root_buffer ""
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set root_buffer [$iterm getInst]
+    }
+}
+if {$root_buffer eq ""} {
+    error "cts: no root buffer on clk_core"
+}
+set branch [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_ram_root]
+[$branch findITerm A] connect [[$root_buffer findITerm A] getNet]
+set branch_net [odb::dbNet_create $block clk_ram_root]
+$branch_net setSigType CLOCK
+[$branch findITerm Y] connect $branch_net
+foreach item $ram_gates {
+    [[lindex $item 1] findITerm CLK] connect $branch_net
+}
+set root_box [$root_buffer getBBox]
+$branch setLocation [$root_box xMax] [$root_box yMin]
+$branch setPlacementStatus PLACED
+
+set register_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]]
+clock_tree_synthesis -clk_nets clk_ram_root -root_buf [lindex $::env(RAM_BRANCH_BUFFERS) end] \
+    -buf_list $::env(RAM_BRANCH_BUFFERS) -sink_clustering_size [llength $ram_gates] \
+    -distance_between_buffers $::env(RAM_BRANCH_DISTANCE) -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
+set all_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]]
+puts "cts: clock buffers $register_buffers before the RAM branch, $all_buffers after"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set register_mean [mean_clock_arrival clk_core slow]
+set ram_target [expr {$register_mean - $::env(RAM_CLOCK_LEAD)}]
+set delay_index 0
+while {1} {
+    set gap [expr {$ram_target - [ram_mean]}]
+    puts [format "cts: registers at %.1f ps, RAMs at %.1f ps, %.1f ps to the plan" $register_mean [ram_mean] $gap]
+    if {$gap < $::env(RAM_CLOCK_TOLERANCE) || $delay_index >= 12} {
+        break
+    }
+    insert_buffer -net clk_ram_root -buffer_cell $::env(BALANCE_BUFFER) \
+        -buffer_name "clk_ram_delay_$delay_index" -net_name "clk_ram_delay_$delay_index" \
+        -location [list [dbu [$root_box xMax]] [expr {[dbu [$root_box yMax]] + 0.27 * $delay_index}]]
+    estimate_parasitics -placement
+    set register_mean [mean_clock_arrival clk_core slow]
+    set ram_target [expr {$register_mean - $::env(RAM_CLOCK_LEAD)}]
+    incr delay_index
+}
+foreach item $ram_gates {
+    set ram [lindex $item 0]
+    puts [format "cts: %s clocked at %.1f ps" [$ram getName] [arrival "[$ram getName]/clk"]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+# Each chain keeps its flops and ports, and its flops are put in order of
+# their leaf clock nets, so that a shift path leaves its leaf only where one
+# leaf's flops end. Leaves follow the chain's placed order.
+proc read_chains {path} {
+    set chains {}
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock count]} {
+            lappend chains [list $index $clock {}]
+        } elseif {[regexp {^  (\S+)$} $line -> flop]} {
+            set last [lindex $chains end]
+            lset chains end 2 [concat [lindex $last 2] [list $flop]]
+        }
+    }
+    close $file
+    return $chains
+}
+
+proc output_net {inst} {
+    set pin [$inst findITerm QN]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[string map {\\ {}} [$inst getName]]_scan_out"]
+        $pin connect $net
+    }
+    return $net
+}
+
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $chain_file "# Scan chains of douz_gme, generated by flow/cts.tcl"
+puts $chain_file "# chain INDEX CLOCK LENGTH, then the flops from scan_in to scan_out"
+set leaf_changes 0
+set removed_buffers 0
+foreach chain [read_chains $::env(RESULTS_DIR)/scan_chains_placed.txt] {
+    lassign $chain index clock flops
+    set leaves [dict create]
+    set position 0
+    foreach name $flops {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "cts: no scan flop $name"
+        }
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $position $inst]
+        incr position
+    }
+    set keyed {}
+    dict for {leaf members} $leaves {
+        set sum 0
+        foreach member $members {
+            incr sum [lindex $member 0]
+        }
+        lappend keyed [list [expr {double($sum) / [llength $members]}] [lmap member $members {lindex $member 1}]]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $keyed] {
+        lappend order {*}[lindex $group 1]
+    }
+    incr leaf_changes [expr {[llength $keyed] - 1}]
+
+    # The chain keeps its head net and the scan_out port's buffer
+    set previous [[[$block findInst [lindex $flops 0]] findITerm SI] getNet]
+    set scan_out [$block findBTerm scan_out\[$index\]]
+    set tail $scan_out
+    set tail_driver [[$scan_out getNet] getFirstOutput]
+    if {$tail_driver ne "NULL" && [string match BUF* [[[$tail_driver getInst] getMaster] getName]]} {
+        set tail [[$tail_driver getInst] findITerm A]
+    }
+    set old_nets {}
+    foreach inst $order {
+        set pin [$inst findITerm SI]
+        lappend old_nets [[$pin getNet] getName]
+        $pin disconnect
+        $pin connect $previous
+        set previous [output_net $inst]
+    }
+    lappend old_nets [[$tail getNet] getName]
+    $tail disconnect
+    $tail connect $previous
+
+    # Buffers that fed an old shift path and now drive nothing go
+    foreach name $old_nets {
+        set net [$block findNet $name]
+        while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} break
+            set next [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed_buffers
+            set net $next
+        }
+    }
+
+    puts $chain_file "chain $index $clock [llength $order]"
+    foreach inst $order {
+        puts $chain_file "  [string map {\\ {}} [$inst getName]]"
+    }
+}
+close $chain_file
+puts "cts: scan chains in leaf order, $leaf_changes changes of leaf, $removed_buffers buffers of old shift paths removed"
+
 
 # ----------------------------------------------------------------------------
 # Balance of the two clocks
@@ -201,9 +329,13 @@ while {1} {
     incr delay_index
 }
 
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+puts "cts: hold endpoints under $::env(HOLD_MARGIN) ps by class: [hold_classes $::env(HOLD_MARGIN)]"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 detailed_placement
 improve_placement
 check_placement -verbose

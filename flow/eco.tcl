@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+puts "eco: hold endpoints under $::env(ECO_HOLD_MARGIN) ps by class: [hold_classes $::env(ECO_HOLD_MARGIN)]"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 detailed_placement
 global_route -end_incremental
 

@@ -116,10 +116,20 @@ export CLONE_INVERTER         = INVx3_ASAP7_75t_SL
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 export CLOCK_LAYER            = M5
-export CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_L
-export CTS_BUFFERS            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_SL
+export RAM_BRANCH_BUFFERS     = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export RAM_BRANCH_DISTANCE    = 120
+export CTS_BUFFERS            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SINK_SLEW      = 55
 export CTS_MAX_SKEW           = 25
+export CTS_CLUSTER_SIZE       = 64
+export CTS_BUFFER_DISTANCE    = 100
+export ROOT_GATE_CELL         = ICGx5_ASAP7_75t_SL
+export RAM_GATE_CELL          = ICGx5_ASAP7_75t_SL
+export RAM_CLOCK_LEAD         = 60
+export RAM_GATE_DELAY         = 50
+export RAM_CLOCK_TOLERANCE    = 8
+export RAM_TAP_PS_PER_UM      = 0.1
 export CLOCK_GATES            = u_gate_pipe.u_icg u_gate_solver.u_icg u_gate_writer.u_icg \
                                 u_gate_result.u_icg
 export GATE_ENABLES           = u_seq.pipe_gate_en u_seq.solver_gate_en u_vec_in.writer_gate_en \
@@ -128,15 +138,17 @@ export BALANCE_CLOCK          = clk_cfg
 export BALANCE_REFERENCE      = clk_core
 export BALANCE_BUFFER         = BUFx2_ASAP7_75t_L
 export BALANCE_TOLERANCE      = 9
-# Sign-off slack follows the repair margins: with the copy stage of run r11,
-# 10 and 12 ps left +27.1 ps of setup and +10.0 ps of hold, 14 and 14 ps left
-# +34.4 and +12.8 ps.
-export SETUP_MARGIN           = 14
-export HOLD_MARGIN            = 14
+# Repair margins: the worst amount by which each stage's estimate was more
+# optimistic than sign-off on the endpoints that it repairs, on release 1.1's
+# layout (run r21) and on release 1.2's first layout (run r22), whichever is
+# larger. The routed stage's margins cover the extraction's error.
+export SETUP_MARGIN           = 4
+export HOLD_MARGIN            = 5
+export ROUTE_HOLD_MARGIN      = 10
 export VT_RECOVER_SLACK       = 100
 export VT_RECOVER_FLOOR       = 50
-export ECO_SETUP_MARGIN       = 5
-export ECO_HOLD_MARGIN        = 8
+export ECO_SETUP_MARGIN       = 1
+export ECO_HOLD_MARGIN        = 7
 
 # ----------------------------------------------------------------------------
 # Routing, fill and GDS
@@ -216,7 +228,7 @@ $(PNR_DIR)/4_2_route.odb: $(PNR_DIR)/4_1_global_route.odb $(FLOW_DIR)/detail_rou
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/4_2_route.odb $(FLOW_DIR)/eco.tcl
 	$(call PNR_STAGE,eco,5_eco)
 
-FINAL_SOURCE ?= 4_2_route
+FINAL_SOURCE ?= 5_eco
 export FINAL_SOURCE
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/$(FINAL_SOURCE).odb $(FLOW_DIR)/final.tcl
@@ -234,7 +246,8 @@ $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.odb scripts/layout/layout_image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -exit scripts/layout/layout_image.tcl \
 	  > $(PNR_DIR)/logs/6_image.log 2>&1 || { tail -20 $(PNR_DIR)/logs/6_image.log; exit 1; }
 
-.PHONY: clone cts global_route route eco final floorplan scan global_place place check_layout check_layout_broken layout_image ir_estimate
+.PHONY: clone cts global_route route eco final floorplan scan global_place place check_layout check_layout_broken layout_image ir_estimate \
+        clock_analysis
 floorplan: $(PNR_DIR)/1_2_pdn.odb
 scan: $(PNR_DIR)/1_3_scan.odb
 global_place: $(PNR_DIR)/2_2_stitch.odb
@@ -268,6 +281,28 @@ layout_image: $(PNR_DIR)/2_place.odb
 	  IMAGE_SUPPLY=0 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(NUM_CORES) -exit scripts/layout/layout_image.tcl \
 	  > $(PNR_DIR)/logs/layout_image.log 2>&1
+
+# Hold buffers and hold checks by endpoint class at each repair stage, and
+# the clock trees at the tree stage and on the final layout. The final layout
+# is read with extracted wires, or with ANALYSIS_SPEF_SS and ANALYSIS_SPEF_FF
+# (the sign-off command's parasitics) where given.
+ANALYSIS_DIR ?= $(PNR_DIR)/reports/clock_analysis
+ANALYSIS_RUN = $(PNR) -exit $(1) > $(ANALYSIS_DIR)/$(2).log 2>&1 || { tail -5 $(ANALYSIS_DIR)/$(2).log; exit 1; }
+
+clock_analysis: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(ANALYSIS_DIR)
+	HOLD_DB=$(PNR_DIR)/3_2_cts.odb HOLD_PARASITICS=placement HOLD_OUT=$(ANALYSIS_DIR)/hold_3_2_cts.txt \
+	  $(call ANALYSIS_RUN,scripts/layout/hold_report.tcl,hold_3_2_cts)
+	HOLD_DB=$(PNR_DIR)/4_1_global_route.odb HOLD_PARASITICS=global_routing \
+	  HOLD_OUT=$(ANALYSIS_DIR)/hold_4_1_global_route.txt \
+	  $(call ANALYSIS_RUN,scripts/layout/hold_report.tcl,hold_4_1_global_route)
+	HOLD_DB=$(PNR_DIR)/6_final.odb HOLD_PARASITICS=$(or $(ANALYSIS_SPEF_FF),extraction) \
+	  HOLD_OUT=$(ANALYSIS_DIR)/hold_6_final.txt $(call ANALYSIS_RUN,scripts/layout/hold_report.tcl,hold_6_final)
+	TREE_DB=$(PNR_DIR)/3_2_cts.odb TREE_PARASITICS=placement TREE_OUT=$(ANALYSIS_DIR)/tree_3_2_cts.txt \
+	  $(call ANALYSIS_RUN,scripts/layout/clock_tree_report.tcl,tree_3_2_cts)
+	$(if $(ANALYSIS_SPEF_SS),TREE_DB=$(PNR_DIR)/6_final.odb TREE_PARASITICS=$(ANALYSIS_SPEF_SS) \
+	  TREE_OUT=$(ANALYSIS_DIR)/tree_6_final.txt $(call ANALYSIS_RUN,scripts/layout/clock_tree_report.tcl,tree_6_final))
+	@ls $(ANALYSIS_DIR)/*.txt
 
 # Static drop at the slow corner with a flat activity, fed at the bumps
 ir_estimate: $(PNR_DIR)/2_place.odb

@@ -34,7 +34,12 @@ report_tns -min
 global_route -start_incremental
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Slack beyond the setup margin goes back to power: cells on paths with room
+# to spare are made smaller or of a slower flavour
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN)
+puts "global_route: hold endpoints under $::env(ROUTE_HOLD_MARGIN) ps by class: [hold_classes $::env(ROUTE_HOLD_MARGIN)]"
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only
 
 # Setup repair swaps many cells to SLVT, also on paths that end with slack to
 # spare. SLVT cells whose every path keeps VT_RECOVER_SLACK (ps) go back to
@@ -54,9 +59,33 @@ proc worst_cell_slack {inst} {
     return $worst
 }
 
+# Clock tree cells keep their flavour, since the trees were balanced with it
+proc clock_cells {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+        lappend found [$inst getName]
+        if {$output ne "NULL"} {
+            lappend found {*}[clock_cells $output]
+        }
+    }
+    return $found
+}
+
+set clock_tree {}
+foreach port {clk_core clk_cfg} {
+    foreach name [clock_cells [[[ord::get_db_block] findBTerm $port] getNet]] {
+        dict set clock_tree $name 1
+    }
+}
+
 estimate_parasitics -global_routing
 set swapped {}
 foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $clock_tree [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {![regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_R twin]} continue
     set slower [[ord::get_db] findMaster $twin]
@@ -76,7 +105,7 @@ foreach entry $swapped {
         incr restored
     }
 }
-puts "global_route: [expr {[llength $swapped] - $restored}] SLVT cells swapped to RVT, $restored swapped back"
+puts "global_route: [dict size $clock_tree] clock tree cells kept, [expr {[llength $swapped] - $restored}] SLVT cells swapped to RVT, $restored swapped back"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/reports/4_1_congestion.rpt

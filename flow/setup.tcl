@@ -77,3 +77,22 @@ proc um {value} {
 proc dbu {value} {
     ord::dbu_to_microns $value
 }
+
+# Endpoints under a hold margin by class, as the repair stages report them
+proc hold_classes {margin} {
+    set counts [dict create scan 0 ram 0 port 0 register 0]
+    foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 -slack_max $margin] {
+        set pin [$end pin]
+        set start [get_property $end startpoint]
+        if {[$pin is_top_level_port] || [$start is_top_level_port]} {
+            dict incr counts port
+        } elseif {[get_property $pin lib_pin_name] eq "SI"} {
+            dict incr counts scan
+        } elseif {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            dict incr counts ram
+        } else {
+            dict incr counts register
+        }
+    }
+    return $counts
+}

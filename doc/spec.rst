@@ -1143,4 +1143,8 @@ utilisation, pins, macros, chains     sections 9 and 11         layout checker
 scan shift through every chain        16 chains                 project simulation
 RAM clocks in scan shift              every shift edge          project simulation
 control outputs after reset           never unknown             four-state simulation
+hold buffers, every repair stage       1,000 (release 1.2)       project clock report
+mean clk_core insertion at SS         260 ps (release 1.2)      sign-off timing
+clock network power at full load, TT  3.5 mW (release 1.2)      hand-off power report
+standard-cell area                    under release 1.1's       sign-off figures
 ====================================  ========================  ======================

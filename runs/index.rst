@@ -31,12 +31,18 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r18   5ac35df  ECO netlist, equiv      n/a        n/a        n/a       n/a       n/a    40,835
    r19   fe5c73c  make signoff, clean     +30.3      0          +12.9     0         0      40,835
    r20   fe5c73c  release bars of r19     +30.3      0          +12.9     0         0      40,835
+   r21   fe5c73c  causes on r19's build   n/a        n/a        n/a       n/a       n/a    40,835
+   r22   297d884  1.2 layouts, trials     +27.0      0          +6.0      0         0 (1)  40,604
+   r23   cc0154a  make signoff, clean     +27.0      0          +6.0      0         0      40,604
+   r24   cc0154a  release bars of r23     +27.0      0          +6.0      0         0      40,604
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.
 
-runs/signoff.csv holds the figures that the sign-off command wrote in r13 for
-release 1.0 and in r19 for release 1.1 (``--record``). runs/r16_clones.txt,
+runs/signoff.csv holds the figures that the sign-off command wrote in r23
+for release 1.2 (``--record``). runs/r23_clones.txt, runs/r16_clones.txt,
 runs/r13_clones.txt and runs/r08_clones.txt list the register copies of the
-release 1.1 layout, the release 1.0 layout and the earlier copy stage, each
-copied from the layout's report. r11's figures are those of its second layout.
+release 1.2 layout, the release 1.1 layout, the release 1.0 layout and the
+earlier copy stage, each copied from the layout's report. r11's figures are
+those of its second layout. r22's figures are those of its last layout,
+which r23 rebuilt byte for byte.

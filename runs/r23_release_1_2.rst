@@ -59,6 +59,20 @@ the listed miss of signoff/pending::
 its own, read them back (``PASS handoff views read back``) and rejected all
 five broken views.
 
+Release bars (r24)
+==================
+
+``signoff run signoff/douz_gme.toml --release -j 8`` ran on r23's build from
+21:45 to 22:43, after r23's sign-off run had written runs/signoff.csv, and
+ended with exit status 0::
+
+   PASS  faults       9 of 9 items passed, 207 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS douz_gme-routed: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The pending row of the full-load power has a key of the project's own, so it
+names no check of the sign-off command, which does not judge it.
+
 Before and after
 ================
 

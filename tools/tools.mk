@@ -28,13 +28,17 @@ SLOW_LIBS := $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
+# Operators that are unchanged since release 1.1 are built as its synthesis
+# built them (README.rst, section Synthesis).
+SYN_LIKE ?= tools/synth_choices_1_1.txt
+
 # The options file changes only when LANES or the SDC does, so that either
 # rebuilds the netlist and the reference.
 SYN_OPTIONS := $(strip lanes $(LANES) sdc $(SYN_SDC) files $(RTL_FILES) $(if $(SYN_LIKE),like $(SYN_LIKE)))
 $(shell mkdir -p $(SYN_DIR); echo '$(SYN_OPTIONS)' | cmp -s - $(SYN_DIR)/options \
   || echo '$(SYN_OPTIONS)' > $(SYN_DIR)/options)
 
-$(SYN_NETLIST): $(RTL_FILES) $(SYN_DIR)/options $(SYN_SDC) constraints/common.sdc \
+$(SYN_NETLIST): $(RTL_FILES) $(SYN_DIR)/options $(SYN_SDC) $(SYN_LIKE) constraints/common.sdc \
                 constraints/interfaces.sdc tools/synth.tcl scripts/ci/vt_share.py
 	@mkdir -p $(SYN_DIR)
 	$(SYNTH) tools/synth.tcl out $(SYN_DIR) lanes $(LANES) sdc $(SYN_SDC) threads $(THREADS) \

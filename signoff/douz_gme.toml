@@ -184,6 +184,15 @@ command = "make own_latency THREADS=3"
 says    = "latency: FAIL"
 needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v"]
 
+# The RAM clock check must fail on a copy of the final netlist whose RAM gates
+# take test_mode alone as their test enable, in its run with scan_en alone.
+[[fault]]
+name    = "ram_gate_one_enable"
+build   = "python3 tests/signoff/faults/ram_gate_one_enable.py build/pnr/6_final.v"
+command = "make own_ram_clocks THREADS=3"
+says    = "ram_clocks: FAIL 1 of 2 runs"
+needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v"]
+
 # The gate bench must fail on a copy whose RAM gate enables are stuck high,
 # and its test mode run on a copy whose RAM gates have their test enable tied
 # low.

@@ -46,19 +46,21 @@ def find_rams(netlist, models):
     return names, instance.findall(Path(netlist).read_text())
 
 
-def write_ram_probe(path, netlist, rams):
+def write_ram_probe(path, netlist, rams, bench="scan_shift"):
+    """Module BENCH_rams, which drives ram_clk from the RAM clock pins below
+    the instance dut of the testbench BENCH_tb."""
     # An escaped name needs the space before the next dot of the path
     lines = ["// " + "=" * 76,
              f"// {path.name}  RAM clock pins of {Path(netlist).name}",
              "// " + "=" * 76,
              "",
-             "module scan_shift_rams (",
+             f"module {bench}_rams (",
              f"  output wire [{PROBE_BITS - 1}:0] ram_clk",
              ");",
              ""]
     for index, name in enumerate(rams):
         reference = f"{name} " if name.startswith("\\") else name
-        lines.append(f"  assign ram_clk[{index}] = scan_shift_tb.dut.{reference}.{RAM_CLOCK};")
+        lines.append(f"  assign ram_clk[{index}] = {bench}_tb.dut.{reference}.{RAM_CLOCK};")
     if len(rams) < PROBE_BITS:
         lines.append(f"  assign ram_clk[{PROBE_BITS - 1}:{len(rams)}] = '0;")
     lines += ["", "endmodule", ""]

@@ -53,12 +53,12 @@ OWN_ENV = OWN_DIR=$(OWN_DIR) OWN_THREADS=$(OWN_THREADS) OWN_DB=$(OWN_DB) OWN_SDC
 OWN_SIM = $(SIM) $(call SIM_THREADS,$(OWN_THREADS))
 
 .PHONY: own_checks own_spef own_stage_balance own_power own_slvt_share own_clock_report \
-        own_scan_shift own_reset_x own_latency own_fault_inputs
+        own_scan_shift own_ram_clocks own_reset_x own_latency own_fault_inputs
 
 # The checks run one after the other, so that the thread budget holds under -j
 .NOTPARALLEL: own_checks
 own_checks: own_stage_balance own_power own_slvt_share own_clock_report \
-            own_scan_shift own_reset_x own_latency
+            own_scan_shift own_ram_clocks own_reset_x own_latency
 
 # ------------------------------------------------------------------------------
 # Shared views
@@ -121,6 +121,11 @@ own_power: own_spef $(OWN_DIR)/cells.v
 own_scan_shift: $(OWN_DIR)/cells.v
 	@python3 scripts/signoff/scan_shift.py --sim "$(OWN_SIM)" --netlist $(OWN_NETLIST) \
 	  --chains $(OWN_CHAINS) --cells $(OWN_DIR)/cells.v --rams "$(OWN_RAMS)" --out $(OWN_DIR)
+
+# Capture with test_mode alone, then scan_en alone
+own_ram_clocks: $(OWN_DIR)/cells.v
+	@python3 scripts/signoff/ram_clocks.py --sim "$(OWN_SIM)" --netlist $(OWN_NETLIST) \
+	  --cells $(OWN_DIR)/cells.v --rams "$(OWN_RAMS)" --out $(OWN_DIR)
 
 own_reset_x: $(OWN_DIR)/cells.v
 	@python3 scripts/signoff/reset_x.py --sim "$(OWN_SIM)" --netlist $(OWN_NETLIST) \

@@ -197,6 +197,82 @@ foreach item $ram_gates {
 }
 
 # ----------------------------------------------------------------------------
+# Leaves of the RAMs' launching registers
+# ----------------------------------------------------------------------------
+# A register that drives a RAM pin through no more than an inverter launches
+# about 35 ps after its clock at FF, against the RAM's 50 ps hold time, so the
+# RAM branch's lead alone does not cover it. The leaves of such registers get
+# a buffer of their own above them, one level at a time, until every RAM pin
+# meets RAM_LAUNCH_HOLD at the fast corner. Each level delays those leaves
+# together by one buffer, which the tree builder, balancing every leaf, would
+# not plan.
+proc short_ram_pins {target} {
+    set pins {}
+    foreach ram [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] {
+        foreach pin [get_pins -of_objects $ram -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "clk"} continue
+            if {[get_property $pin slack_min] < $target} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# The pins above the launching registers' leaves, by the net that feeds them:
+# a leaf buffer's input, or the register's own clock pin where a gate drives
+# it directly.
+proc launch_loads {pins} {
+    set block [ord::get_db_block]
+    set loads [dict create]
+    foreach register [get_fanin -to $pins -startpoints_only -only_cells] {
+        set inst [$block findInst [get_full_name $register]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+        set load [$inst findITerm CLK]
+        set driver [[[$load getNet] getFirstOutput] getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            set load [$driver findITerm A]
+        }
+        dict set loads [[$load getNet] getName] "[$load getInst] [[$load getMTerm] getName]" $load
+    }
+    return $loads
+}
+
+set launch_levels 0
+while {1} {
+    set pins [short_ram_pins $::env(RAM_LAUNCH_HOLD)]
+    puts "cts: [llength $pins] RAM pins under $::env(RAM_LAUNCH_HOLD) ps of hold at the fast corner, $launch_levels levels added"
+    if {![llength $pins] || $launch_levels >= $::env(RAM_LAUNCH_LEVELS)} break
+    dict for {parent group} [launch_loads $pins] {
+        set sum_x 0
+        set sum_y 0
+        set loads {}
+        dict for {key load} $group {
+            lassign [[$load getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend loads [get_pins "[get_full_name [get_cells [[$load getInst] getName]]]/[[$load getMTerm] getName]"]
+        }
+        set count [llength $loads]
+        set buffer [insert_buffer -buffer_cell $::env(RAM_LAUNCH_BUFFER) -load_pins $loads \
+            -buffer_name clkbuf_launch_$launch_levels -net_name clknet_launch_$launch_levels \
+            -location [list [dbu [expr {$sum_x / $count}]] [dbu [expr {$sum_y / $count}]]]]
+        set inst [$block findInst [get_full_name $buffer]]
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+        puts "cts: [$inst getName] above $count clock pins of $parent"
+    }
+    estimate_parasitics -placement
+    incr launch_levels
+}
+foreach item $ram_gates {
+    set ram [lindex $item 0]
+    set worst [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_cells [$ram getName]] \
+        -filter "direction == input"] {get_property $pin slack_min}]]
+    puts [format "cts: %s clocked at %.1f ps, worst input hold %.1f ps" [$ram getName] \
+              [arrival "[$ram getName]/clk"] $worst]
+}
+
+# ----------------------------------------------------------------------------
 # Scan order by clock leaf
 # ----------------------------------------------------------------------------
 # Each chain keeps its flops and ports, and its flops are put in order of

@@ -130,6 +130,11 @@ export RAM_CLOCK_LEAD         = 60
 export RAM_GATE_DELAY         = 50
 export RAM_CLOCK_TOLERANCE    = 8
 export RAM_TAP_PS_PER_UM      = 0.1
+# Launching registers of RAM pins short of hold at the tree stage get a level
+# of their own above their leaves, until each pin has RAM_LAUNCH_HOLD (ps)
+export RAM_LAUNCH_BUFFER      = BUFx4_ASAP7_75t_SL
+export RAM_LAUNCH_HOLD        = 15
+export RAM_LAUNCH_LEVELS      = 4
 export CLOCK_GATES            = u_gate_pipe.u_icg u_gate_solver.u_icg u_gate_writer.u_icg \
                                 u_gate_result.u_icg
 export GATE_ENABLES           = u_seq.pipe_gate_en u_seq.solver_gate_en u_vec_in.writer_gate_en \

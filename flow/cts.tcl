@@ -199,13 +199,14 @@ foreach item $ram_gates {
 # ----------------------------------------------------------------------------
 # Leaves of the RAMs' launching registers
 # ----------------------------------------------------------------------------
-# A register that drives a RAM pin through no more than an inverter launches
-# about 35 ps after its clock at FF, against the RAM's 50 ps hold time, so the
-# RAM branch's lead alone does not cover it. The leaves of such registers get
-# a buffer of their own above them, one level at a time, until every RAM pin
-# meets RAM_LAUNCH_HOLD at the fast corner. Each level delays those leaves
-# together by one buffer, which the tree builder, balancing every leaf, would
-# not plan.
+# A register that drives a RAM pin through no more than an inverter reaches
+# it about 55 ps after its clock at FF, against the RAM's 50 ps hold time and
+# 8 ps of uncertainty, so the RAM branch's lead alone may not cover it. The
+# leaves of such registers get a buffer above them, a level at a time, until
+# every RAM pin meets RAM_LAUNCH_HOLD at the fast corner. Each level delays
+# those leaves, and every register on them, by one more buffer, which the
+# tree builder, balancing every leaf, would not plan. Hold repair pads what
+# the levels leave, at the RAM pins and at the delayed registers' inputs.
 proc short_ram_pins {target} {
     set pins {}
     foreach ram [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] {
@@ -219,21 +220,57 @@ proc short_ram_pins {target} {
     return $pins
 }
 
-# The pins above the launching registers' leaves, by the net that feeds them:
-# a leaf buffer's input, or the register's own clock pin where a gate drives
-# it directly.
+# A port register must stay within 5% of the period of the registers' mean,
+# so it is never delayed.
+proc port_register {inst} {
+    set cell [get_cells [$inst getName]]
+    foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D || lib_pin_name == SI"] {
+        foreach start [get_fanin -to $pin -startpoints_only] {
+            if {[$start is_top_level_port]} { return 1 }
+        }
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        foreach end [get_fanout -from $pin -endpoints_only] {
+            if {[$end is_top_level_port]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# The clock pins to delay, by the net that feeds them. A leaf that clocks
+# launching registers alone is delayed whole, at its buffer's input. On a
+# leaf shared with other registers only the launching registers' own clock
+# pins move, so that the others keep their hold.
 proc launch_loads {pins} {
     set block [ord::get_db_block]
-    set loads [dict create]
+    set leaves [dict create]
     foreach register [get_fanin -to $pins -startpoints_only -only_cells] {
         set inst [$block findInst [get_full_name $register]]
         if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
-        set load [$inst findITerm CLK]
-        set driver [[[$load getNet] getFirstOutput] getInst]
-        if {[string match BUF* [[$driver getMaster] getName]]} {
-            set load [$driver findITerm A]
+        if {[port_register $inst]} {
+            puts "cts: [$inst getName] is a port register and keeps its level"
+            continue
         }
-        dict set loads [[$load getNet] getName] "[$load getInst] [[$load getMTerm] getName]" $load
+        dict set leaves [[[$inst findITerm CLK] getNet] getName] [$inst getName] $inst
+    }
+    set loads [dict create]
+    dict for {leaf members} $leaves {
+        set net [$block findNet $leaf]
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isClocked]} {
+                if {![dict exists $members [[$iterm getInst] getName]]} { incr others }
+            }
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {$others == 0 && [string match BUF* [[$driver getMaster] getName]]} {
+            set load [$driver findITerm A]
+            dict set loads [[$load getNet] getName] [$driver getName] $load
+        } else {
+            dict for {name inst} $members {
+                dict set loads $leaf $name [$inst findITerm CLK]
+            }
+        }
     }
     return $loads
 }
@@ -242,8 +279,17 @@ set launch_levels 0
 while {1} {
     set pins [short_ram_pins $::env(RAM_LAUNCH_HOLD)]
     puts "cts: [llength $pins] RAM pins under $::env(RAM_LAUNCH_HOLD) ps of hold at the fast corner, $launch_levels levels added"
-    if {![llength $pins] || $launch_levels >= $::env(RAM_LAUNCH_LEVELS)} break
-    dict for {parent group} [launch_loads $pins] {
+    if {![llength $pins]} break
+    if {$launch_levels >= $::env(RAM_LAUNCH_LEVELS)} {
+        puts "cts: warning, [llength $pins] RAM pins still short after $launch_levels levels, left to hold repair"
+        break
+    }
+    set groups [launch_loads $pins]
+    if {![dict size $groups]} {
+        puts "cts: warning, no leaf of the short RAM pins' registers may move, left to hold repair"
+        break
+    }
+    dict for {parent group} $groups {
         set sum_x 0
         set sum_y 0
         set loads {}

@@ -317,3 +317,70 @@ C11  Wording: "balanced" against a   low       Reworded.                       n
      figures, and mixed section
      references.
 ===  ==============================  ========  ==============================  ================================
+
+Review of the RAM hold plan
+===========================
+
+Release 1.3 plans the RAM branch against the registers that launch into each
+RAM, with launch levels at the tree stage (section Clock tree of the Douz-GME
+specification). The changed Clock tree section, the tree stage's script for
+the launch levels and the weight RAM's arrivals and slacks on the release 1.2
+layout were reviewed against the requirements alone. The reviewer worked hold
+at FF into the weight RAM's data, address and enables, setup at SS from its
+read data to the capturing registers and into its write pins, the RAM gate's
+enable, and shift paths at FF onto and off the RAM branch and a launch level.
+Hold at SS (worst 106.2 ps on release 1.2), setup into the write pins (150 ps
+or more at SS, 45 ps left even with four levels), setup from the read data
+(60 to 130 ps at SS, with the RAM clock unmoved), setup into the delayed
+registers (improved by the later capture), shift paths out of a delayed group
+(hold improved) and onto the RAM branch (none, since the branch clocks no
+scan flop) held. The faults that were shown are listed in the following
+table. Run r25 holds the trial of the launch levels on release 1.2's netlist,
+and run r26 is release 1.3's sign-off run (runs/).
+
+===  ==============================  ========  ==============================  ================================
+#    Failing case                    Severity  Fix                             Test or run
+===  ==============================  ========  ==============================  ================================
+H1   A port register on a delayed    high      A port register is never        Trial r25: the weight map's leaf
+     leaf: two levels move it                  delayed, and on a leaf shared   90 clocks port registers; only
+     about 50 ps at SS, over the               with other registers only the   its 24 launching registers
+     44.45 ps that a port register             launching registers' clock      moved. Sign-off clocks check
+     may stray from the mean.                  pins move.                      (port skew) on the trial and on
+                                                                               r26.
+H2   A level delays every register   medium    Shared leaves keep their other  Trial r25 through the whole
+     on the leaf, so their data                registers in place (H1). The    flow: 241 hold buffers in all
+     and scan inputs lose hold:                delayed registers' own inputs   against 709, none at a RAM pin;
+     with two levels 7 data pins               are left to hold repair, and    sign-off hold at FF on the
+     fall under the 10 ps margin               the buffer count is given net   trial.
+     of global routing and 246                 over every stage.
+     scan inputs at 20 to 30 ps
+     go negative where the chain
+     enters the group.
+H3   The 15 ps target and the        medium    The section marks the figures   Sign-off hold at FF on the
+     claim of no RAM hold buffer               as the tree stage's estimate    trial's RAM pins against the
+     rest on the tree stage's                  and gives the whole flow's      tree stage (r25); the margins
+     estimate: with a bare path of             count. The target stays 15 ps   stay those of the stages.
+     35 ps and need 52 to 56 ps,               over the 5 ps margin of the
+     two levels leave 7.5 ps.                  tree stage.
+H4   The text called three           low       Reworded: steps of up to four,  Tree stage log of the trial
+     iterations three levels of one            a delay of one to three         (r25); warning lines in the
+     buffer each, said a level                 buffers, the load on the tree   script.
+     moves nothing else, and said              net that a step hangs from, a
+     a chain meets a capture one               shift path as many buffers
+     buffer later. The loop also               later as the group is deep.
+     stopped silently at its cap.              The loop now warns at its cap
+                                               and where no register may
+                                               move.
+H5   The section gave one arrival    low       The section gives the early     r25 weight RAM hold reports at
+     of about 137 ps for both the              and late arrivals and the       FF and SS.
+     RAM and its launching                     need, and the 56 ps data path
+     registers, and the script and             of the release 1.3 layout.
+     section disagreed on the data
+     path (35 and 40 ps).
+===  ==============================  ========  ==============================  ================================
+
+Two cases were left to runs. Setup at SS from the delayed registers into
+their other fan-out, where a level costs about 25 ps, and the gating check of
+the weight RAM's gate, whose enable comes from the register that also
+launches ce_in and may be delayed with it, are covered by the sign-off setup
+and gating checks on the trial (r25).

@@ -673,8 +673,9 @@ of hold check is met by that structure where it can be, so that hold repair
 pads only what the structure leaves. The classes and their causes were
 measured on the release 1.1 layout (run r21).
 
-The clk_core tree has four parts, listed in the following table with the
-cells of the release 1.2 layout (run r23).
+The clk_core tree has five parts, listed in the following table with the
+cells of the release 1.2 layout (run r23) and the launch levels of release
+1.3.
 
 ==================  ============================================  ==================================
 Part                Cells                                         Placement
@@ -688,6 +689,10 @@ register tree       BUFx4, BUFx8 and BUFx12f SLVT buffers, leaf   built by the t
 RAM branch          a BUFx12f SLVT buffer on the clock pin        a tree of its own from the clock
                     beside the root, BUFx8 and BUFx12f SLVT       pin to the nine gates, each gate
                     buffers, the nine RAM gates (ICGx8DC SLVT)    beside its RAM's clock pin
+launch levels       a BUFx4 SLVT buffer above the leaves, or the  at the centroid of the pins that
+                    clock pins, of the registers that launch      it drives
+                    into a RAM pin short of hold, up to four
+                    steps
 ==================  ============================================  ==================================
 
 The enable register of each root gate is clocked from the gate's own clock
@@ -734,25 +739,61 @@ clock pins to these figures and not to those of release 1.1 (section
 Insertion delay of the Douz-GME integration notes).
 
 The RAM branch clocks each RAM at the earliest that its length from the south
-edge allows. At FF every RAM clock pin must arrive no later than the earliest
-register that launches into it, since the RAM's hold time is 50 ps and a
-register's clock-to-output is about 35 ps. The setup paths into the RAMs pay
-for that lead and kept 116 ps or more on the first layout of release 1.2
-(run r22). Delay cells at the branch's start would bring the RAMs back to
+edge allows. Delay cells at the branch's start would bring the RAMs back to
 60 ps (RAM_CLOCK_LEAD) ahead of the registers' mean at SS where the branch
-came earlier than that, and on the release 1.2 layout none were needed.
+came earlier than that, and on the layouts of releases 1.2 and 1.3 none were
+needed. The setup paths into the RAMs pay for the lead and kept 116 ps or
+more on the first layout of release 1.2 (run r22).
+
+The hold check at a RAM input pin needs the data path, counted from the
+launching register's clock pin, to take at least the RAM's late clock arrival
+plus its 50 ps hold time and the 8 ps of uncertainty, less the launching
+register's early clock arrival, since the RAM branch and the register tree
+share no clock path that would earn reconvergence credit. The field banks'
+pins are driven through logic and keep 20 ps or more of hold at FF. The
+weight RAM's data, address and enable pins are driven by the weight map's
+registers through one inverter, 56 ps or more at FF on the release 1.3
+layout. On the release 1.2 layout the weight RAM's clock pin came at 116.6
+ps early and 135.5 ps late at FF, and those registers at 137.5 to 141.5 ps
+early, so the need was 52.1 to 56.0 ps, every data pin fell under the tree
+stage's hold margin, and the 243 data pins took 489 hold buffers (run r25).
+
+From release 1.3 the tree stage plans each RAM against its launching
+registers, after the RAM branch is built. Where a RAM input pin has less
+than 15 ps of hold slack at the fast corner on the tree stage's estimate
+(RAM_LAUNCH_HOLD), its launching registers are delayed by a BUFx4 SLVT
+buffer, and the step repeats until no pin is short, up to four times. A leaf
+that clocks launching registers alone is delayed whole, by a buffer at its
+leaf buffer's input that serves every such leaf on the same tree net. On a
+leaf shared with other registers only the launching registers' clock pins
+move, under a buffer of their own, so that the others keep their hold. A
+port register is never delayed, because it must stay within 5% of the
+period of the registers' mean, and the tree stage warns where a pin is still
+short after four steps or where no register may move. Hold repair pads what
+is left. Each step adds about 15 ps at FF and 25 ps at SS to the registers
+that it moves. It also loads the tree net that it hangs from, which moves
+the other leaves there by a few ps. The setup paths into the RAM's write
+pins and the delayed registers' own hold (their data and scan inputs, where
+the launching register is not delayed with them) pay for it.
+
+On release 1.2's netlist and placement (run r25) three steps added eight
+buffers, which delayed the launching registers by one to three buffers, and
+the tree stage's estimate left every weight RAM pin with 17.3 ps or more. Through the whole flow no hold buffer went to a RAM pin, and the
+hold buffers of every stage fell from 709 to 241. On the release 1.3 layout
+the branch led the launching registers by enough at every pin, and no step
+was needed (run r26).
 
 Hold checks fall into six classes, listed in the following table with the
 structure that meets each.
 
 ==================  ================================================  ==========================================
-Class               Cause on the release 1.1 layout (run r21)         Structure in release 1.2
+Class               Cause on the release 1.1 layout (run r21)         Structure from release 1.2
 ==================  ================================================  ==========================================
 RAM inputs          each RAM pin was clocked up to 100 ps at FF       the RAM branch clocks every RAM ahead of
-                    after its launching registers by a copy of a      the registers' mean; the hold time that
-                    register leaf 50 to 100 um away, against a 50 ps  remains against the earliest launching
-                    hold time; the weight RAM's 255 data pins took    registers is padded
-                    1,992 buffers
+                    after its launching registers by a copy of a      the registers' mean; the launch levels
+                    register leaf 50 to 100 um away, against a 50 ps  delay the leaves of registers that still
+                    hold time; the weight RAM's 255 data pins took    leave a RAM pin short of hold (release
+                    1,992 buffers                                     1.3); what remains is padded
 scan inputs         derate on the part of the tree that launch and    chains are ordered by clock leaf after
                     capture flop did not share, 27 to 31 ps at FF,    the tree: each chain keeps its flops and
                     with a nominal skew near 0                        ports, and its flops follow their leaf
@@ -768,11 +809,15 @@ clock-gate          the RAM gates' enables, clocked at the gate       timed agai
 enables             ahead of the RAM
 ==================  ================================================  ==========================================
 
-Three kinds of shift path still change leaf. A chain passes from one root
+Four kinds of shift path still change leaf. A chain passes from one root
 gate's branch to another's where its flops do, and on the release 1.2 layout
 the branches' mean arrivals at FF lie within 2 ps of each other (run r22). The
 enable registers of the root gates are clocked 53 to 85 ps ahead of the
-registers' mean at FF, and their shift paths are padded. The register copies are scan flops whose
+registers' mean at FF, and their shift paths are padded. The launch levels
+come before the scan order, which follows the leaves, so a chain enters or
+leaves a delayed group only where one leaf's flops end. A shift path into the
+group meets a capture as many buffers later as the group is deep and is
+padded where it falls under the margin. The register copies are scan flops whose
 scan input is fed from their original's scan input, and they are in no chain.
 
 Every port budget also carries the derate of the reference register's own
@@ -900,6 +945,14 @@ register, sequencer, half states and crossing registers on clk_core
 behind the gates. SLVT cells, which leak most, are limited to 32% of all
 cells, and LVT is unrestricted. The ratio is measured on the final netlist from
 the idle and full-load windows of the workload.
+
+The full-load bound rests on synthesis as much as on the layout. With the RAM
+gates in its text, release 1.2's synthesis built its operators anew, and its
+layout drew 25.04 mW at full load, 0.11 mW over the bound, although its clock
+network drew 0.41 mW less than release 1.1's (run r25). From release 1.3
+synthesis builds every operator that is unchanged since release 1.1 as
+release 1.1's synthesis built it, from that run's record of its operator
+choices, and the RTL is unchanged.
 
 Floorplan
 =========
@@ -1142,9 +1195,13 @@ SLVT share of cells                   32%                       project script
 utilisation, pins, macros, chains     sections 9 and 11         layout checker
 scan shift through every chain        16 chains                 project simulation
 RAM clocks in scan shift              every shift edge          project simulation
+RAM clocks, test_mode or scan_en      every edge                project simulation
+alone
 control outputs after reset           never unknown             four-state simulation
-hold buffers, every repair stage       1,000 (release 1.2)       project clock report
+hold buffers, every repair stage      400, 100 on the weight    project clock report
+                                      RAM's pins (release 1.3)
 mean clk_core insertion at SS         260 ps (release 1.2)      sign-off timing
 clock network power at full load, TT  3.5 mW (release 1.2)      hand-off power report
-standard-cell area                    under release 1.1's       sign-off figures
+standard-cell area                    10,415 um2, release       sign-off figures
+                                      1.2's (release 1.3)
 ====================================  ========================  ======================

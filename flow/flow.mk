@@ -121,7 +121,9 @@ export RAM_BRANCH_BUFFERS     = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export RAM_BRANCH_DISTANCE    = 120
 export CTS_BUFFERS            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SINK_SLEW      = 55
-export CTS_MAX_SKEW           = 25
+# The tree builder keeps about 35 ps of its skew goal back for later stages,
+# so a smaller goal balances every leaf to the latest with extra levels (r26)
+export CTS_MAX_SKEW           = 42
 export CTS_CLUSTER_SIZE       = 64
 export CTS_BUFFER_DISTANCE    = 100
 export ROOT_GATE_CELL         = ICGx5_ASAP7_75t_SL

@@ -384,3 +384,37 @@ their other fan-out, where a level costs about 25 ps, and the gating check of
 the weight RAM's gate, whose enable comes from the register that also
 launches ce_in and may be delayed with it, are covered by the sign-off setup
 and gating checks on the trial (r25).
+
+Review of the tree's skew goal
+==============================
+
+Release 1.3's first sign-off run missed the mean clk_core insertion at SS by
+0.8 ps (run r26), and the tree builder's skew goal went from 25 to 42 ps
+(section Clock tree). The changed section and the tree stage's logs with
+either goal were reviewed against the requirements alone. Setup at SS
+(+22.6 ps against +19.3 ps), hold at FF between leaves and on shift paths
+(+5.4 ps against +4.0 ps), hold into the RAM pins with the launch levels
+(none padded, weight RAM 16.4 ps on the estimate) and the port registers on
+the tree stage's estimate (23.2 ps with their derate) held. The faults that
+were shown are listed in the following table.
+
+===  ==============================  ========  ==============================  ================================
+#    Failing case                    Severity  Fix                             Test or run
+===  ==============================  ========  ==============================  ================================
+K1   A port register on a leaf 42    medium    The goal stays 42 ps, since a   Sign-off clocks check, port skew
+     ps from the mean, which the               lower one brings back the       at SS, TT and FF (r28). Not
+     goal allows, strays 53.3 ps               balancing to the latest. The    done: no tree-stage bound on
+     at SS with its 5% derate,                 section states the bound with   port registers' leaves.
+     over the 44.45 ps bound.                  the derate and that the port
+                                               skew check, not the goal,
+                                               holds it.
+K2   The section blamed two more     low       Reworded from the logs: the     Tree stage logs of r26 and r28.
+     levels for the late tree, but             same nine levels, 246 leaf
+     with 42 ps the tree has as                buffers for 266, 14,920 um of
+     many levels and arrives                   wire for 15,400 um, 34.6 ps
+     34.6 ps earlier.                          earlier.
+K3   The section said that the       low       The section gives r28's two     Tree stage log of r28.
+     release 1.3 layout needed no              steps and seven buffers.
+     launch level, which r26 held
+     but r28 does not.
+===  ==============================  ========  ==============================  ================================

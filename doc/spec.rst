@@ -684,8 +684,8 @@ root                a BUFx12f SLVT buffer on the clock pin        beside the pin
 root gates          ICGx5 SLVT to start with, sized by the tree   on the trunk nets, two or three
                     builder and the repairs (ICGx3 to ICGx8DC)    levels below the root
 register tree       BUFx4, BUFx8 and BUFx12f SLVT buffers, leaf   built by the tree builder, at most
-                    clusters of up to 64 sinks, buffers at most   55 ps of slew at the registers
-                    100 um apart
+                    clusters of up to 64 sinks, buffers at most   55 ps of slew at the registers and
+                    100 um apart                                  a skew goal of 42 ps
 RAM branch          a BUFx12f SLVT buffer on the clock pin        a tree of its own from the clock
                     beside the root, BUFx8 and BUFx12f SLVT       pin to the nine gates, each gate
                     buffers, the nine RAM gates (ICGx8DC SLVT)    beside its RAM's clock pin
@@ -714,6 +714,20 @@ the release 1.1 layout the same tree of LVT buffers reached the registers
 the builder's own choice, and buffers at most 100 um apart cut the clock
 network's power at full load by about 0.5 mW on the estimate of the tree
 stage (run r22).
+
+The tree builder keeps about 35 ps of its skew goal back for what
+legalization and routing add. With a goal of 25 ps it therefore balanced
+every leaf to the latest, and on release 1.3's placement it delayed the early
+branches until clk_core's registers lay 282.3 to 291.2 ps from the pin on
+its estimate, and the sign-off mean at SS came to 260.8 ps (run r26). The
+goal is 42 ps, the figure that the builder names for this tree. With it the
+same placement gave 248.4 to 262.3 ps on the estimate, as many levels (nine)
+but 246 leaf buffers for 266 and 14,920 um of clock wire for 15,400 um (run
+r28). The skew between leaves counts in every setup and hold check, which
+sign-off passes with it. A port register may stray 44.45 ps from the mean,
+and that bound includes its own 5% derate (11 to 13 ps at SS), so a leaf may lie
+at most about 32 ps from the mean. The goal alone does not hold that, and
+the sign-off command's port skew check at every corner does.
 
 The insertion delays of release 1.2 are given in the following table, as
 mean arrivals at the registers in the functional mode (run r23). The estimate
@@ -780,8 +794,10 @@ On release 1.2's netlist and placement (run r25) three steps added eight
 buffers, which delayed the launching registers by one to three buffers, and
 the tree stage's estimate left every weight RAM pin with 17.3 ps or more. Through the whole flow no hold buffer went to a RAM pin, and the
 hold buffers of every stage fell from 709 to 241. On the release 1.3 layout
-the branch led the launching registers by enough at every pin, and no step
-was needed (run r26).
+(run r28) two steps added seven buffers: six pure leaves of the weight map's
+registers got one buffer above them, and the launching registers of three
+shared leaves one or two buffers of their own. No hold buffer went to a RAM
+pin there either.
 
 Hold checks fall into six classes, listed in the following table with the
 structure that meets each.

@@ -6,8 +6,10 @@ r26 ran ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on a
 clean clone of commit 68f99db, with its build folder linked to an empty
 folder, from 00:32 to 01:40 (67 minutes), beside a CI run and trial layouts
 for its first half hour.
-r27 judged the release bars on the same build with
-``signoff run signoff/douz_gme.toml --release`` and its own ``--out``.
+The release bars (r27, ``signoff run signoff/douz_gme.toml --release`` with
+its own ``--out``) were started on the same build and stopped by their
+process id after eight minutes, once the miss below was found, since this
+build would not be released.
 
 Result
 ======
@@ -48,12 +50,12 @@ The tree stage put clk_core's mean at 286.8 ps on its estimate, against
    [INFO CTS-0901]  Latency 282.3 - 291.2 ps, skew 8.9 ps, largest slew at a register 42.1 ps, wire 15400 um
 
 With the skew goal of 25 ps and 34 ps held back for later stages, the
-builder balanced every leaf to the latest, and on release 1.3's placement
-that took two more buffer levels behind the root gates than release 1.2's
-tree (nine levels against seven, 140 ps behind the gates against 116 ps). The
-same note on release 1.2's tree suggested 44 ps, but its placement needed no
-extra level. The skew goal was set before this note was read, and no target
-asks for a skew under the port registers' 44.45 ps.
+builder balanced every leaf to the latest. Its tree on release 1.3's
+placement had nine levels against release 1.2's seven, and 140 ps behind the
+root gates against 116 ps. The same note on release 1.2's tree suggested
+44 ps. The skew goal had been set before this note was read. Run r28 shows
+that the levels are not the cause: with a goal of 42 ps the tree keeps nine
+levels and arrives 34.6 ps earlier.
 
 The layout tool's own estimate of the mean on the final layout (256.4 ps
 with its extraction, 256.3 ps in the hand-off session) lay 4.4 ps under the

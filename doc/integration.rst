@@ -25,7 +25,7 @@ Each RAM is clocked through a clock gate of its own, which passes only the
 edges that access the RAM (section RAM clock gates of the Douz-GME
 specification). The ports, outline, pins, macro placement, supplies and
 constraints are those of release 1.1. The measured figures in these notes are
-those of the final layout of release 1.2 (run r23) and of the hand-off
+those of the final layout of release 1.3 (run r28) and of the hand-off
 sessions of its views, at the slow (SS, 0.63 V, 100 C), typical (TT,
 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners.
 
@@ -138,25 +138,26 @@ The block has two clocks, clk_core at 0.889 ns (1.125 GHz) and clk_cfg at
 1.778 ns (562.5 MHz). They must come from one source, phase aligned, with
 clk_cfg rising on every second rising edge of clk_core, because every path
 between them is timed as synchronous and no crossing has a synchroniser. The
-insertion delays of the final layout of release 1.2 (run r23) are given in
+insertion delays of the final layout of release 1.3 (run r28) are given in
 the following table, from the clock pin to the registers' clock pins, early
-and late derates included, with release 1.1's means (run r19) beside them.
+and late derates included, with release 1.2's means (run r23) beside them.
 The mean is that of the sign-off timing sessions, with the clock pins driven
 as in section 7, and the least and greatest arrivals are from the project's
 clock report. The earliest clk_core sinks are the enable registers of the
 root clock gates. The port budgets count from the mean, so a top level that
-was balanced to release 1.1's block must be balanced again: clk_core now
-arrives about 83 ps earlier at SS and 38 ps earlier at FF.
+was balanced to release 1.2's block must be balanced again: clk_core now
+arrives 3.9 ps later at SS and 1.6 ps later at FF, and clk_cfg 2.8 ps later
+at SS and 0.7 ps later at FF.
 
 ======  ========  =====================  ===================  ===============
-Corner  Clock     Mean at registers      Least to greatest    Release 1.1
+Corner  Clock     Mean at registers      Least to greatest    Release 1.2
 ======  ========  =====================  ===================  ===============
-SS      clk_core  231.2 ps               92.2 to 258.6 ps     314.5 ps
-SS      clk_cfg   235.2 ps               213.0 to 257.9 ps    337.4 ps
-TT      clk_core  177.5 ps               71.0 to 197.9 ps     233.4 ps
-TT      clk_cfg   175.3 ps               158.9 to 190.5 ps    244.6 ps
-FF      clk_core  149.7 ps               59.8 to 166.8 ps     187.7 ps
-FF      clk_cfg   142.2 ps               128.9 to 154.0 ps    191.0 ps
+SS      clk_core  235.1 ps               77.6 to 274.9 ps     231.2 ps
+SS      clk_cfg   238.0 ps               215.9 to 256.0 ps    235.2 ps
+TT      clk_core  180.7 ps               60.7 to 211.2 ps     177.5 ps
+TT      clk_cfg   177.2 ps               161.0 to 190.5 ps    175.3 ps
+FF      clk_core  151.3 ps               51.3 to 176.5 ps     149.7 ps
+FF      clk_cfg   142.9 ps               129.9 to 153.6 ps    142.2 ps
 ======  ========  =====================  ===================  ===============
 
 The timing models carry the same trees as the min and max clock tree paths of
@@ -235,31 +236,31 @@ as the project's constraints at its corner. A file must be read with the parasit
 which the reference gets its arrival. The files propagate the clocks
 themselves.
 
-The references of the release 1.2 layout (run r23) are given in the following
+The references of the release 1.3 layout (run r28) are given in the following
 table, as each file's header lists them. The func and shift files of a corner
 have the same references. The register names change with the layout.
 
 ======  ========  ========  ========================================================  ========  ========
 Corner  Clock     Mean      Reference register                                        Early     Late
 ======  ========  ========  ========================================================  ========  ========
-SS      clk_core  230.5 ps  u_solver.u_matrix.entry[17][0]$_DFFE_PP_                  211.6 ps  249.4 ps
-SS      clk_cfg   234.7 ps  u_cfg_regs.model_copy[147]$_DFFE_PP_                      217.8 ps  251.6 ps
-TT      clk_core  176.8 ps  g_lane[2].u_lane.g_slot[2].g_used.acc_p16[45]$_DFFE_PP_   163.8 ps  189.8 ps
-TT      clk_cfg   174.7 ps  u_cfg_regs.thresh[16]$_DFFE_PP_                           162.6 ps  186.7 ps
-FF      clk_core  148.6 ps  u_monomial.mono_yu_p14[17]$_DFF_P_                        137.9 ps  159.3 ps
-FF      clk_cfg   141.5 ps  u_cfg_regs.model_copy[149]$_DFFE_PP_                      131.8 ps  151.2 ps
+SS      clk_core  233.6 ps  u_solver.u_matrix.entry[49][12]$_DFFE_PP_                 214.3 ps  252.9 ps
+SS      clk_cfg   237.1 ps  u_cfg_regs.model_copy[161]$_DFFE_PP_                      219.8 ps  254.4 ps
+TT      clk_core  179.4 ps  u_solver.u_matrix.entry[25][10]$_DFFE_PP_                 165.3 ps  193.5 ps
+TT      clk_cfg   176.3 ps  u_cfg_regs.model_copy[46]$_DFFE_PP_                       163.9 ps  188.6 ps
+FF      clk_core  150.1 ps  u_solver.u_matrix.entry[3][13]$_DFFE_PP_                  138.8 ps  161.3 ps
+FF      clk_cfg   142.0 ps  u_cfg_regs.c_thresh[80]$_DFFE_PP_                         132.2 ps  151.7 ps
 ======  ========  ========  ========================================================  ========  ========
 
 These means differ from those of section 5 by less than 2 ps, since the
 hand-off session and the sign-off sessions compute them apart. Against the
 clock edge at the block's clk_core pin, a vector stream input at SS may
-therefore arrive up to 356 + 249.4 = 605.4 ps late.
+therefore arrive up to 356 + 252.9 = 608.9 ps late.
 
 ``make handoff`` reads every file back in a fresh OpenROAD session that holds
 only the hand-off netlist, the kit's LEF and the Liberty of the file's corner.
 It fails on an error or on any message while the file is read, such as a port
 or pin that matches nothing or a command that the reader lacks. In runs r13
-(release 1.0), r15 (release 1.1) and r23 (release 1.2) all six files read cleanly. In a development run on the earlier layout of r09,
+(release 1.0), r15 (release 1.1), r23 (release 1.2) and r28 (release 1.3) all six files read cleanly. In a development run on the earlier layout of r09,
 func_ss.sdc read with the SS parasitics gave the same worst setup and hold
 slack as constraints/func.sdc (17.52 ps and 25.04 ps), and the same setup and
 hold slack at vec_tvalid, cfg_awvalid, res_tready, vec_tready, res_tvalid and
@@ -293,39 +294,39 @@ clocks. The tree is traced from each gate's output through every cell whose
 outputs are all clocks. No RAM is clocked behind a root gate. Each RAM has a
 gate of its own, and the RAM power is reported apart.
 
-The figures of the release 1.2 layout (run r23) are given in the following
-table in mW, with those of release 1.1 (run r15) beside them. The own power
-check of the same run gave the same figures (``power: PASS idle 1.791 mW is
-9.0% of full load 19.834 mW``, ``power: PASS block idle 2.951 mW``).
+The figures of the release 1.3 layout (run r28) are given in the following
+table in mW, with those of release 1.2 (run r23) beside them. The own power
+check of the same run gave the same figures (``power: PASS idle 1.703 mW is
+9.1% of full load 18.749 mW``, ``power: PASS block load 23.958 mW``).
 
 ==========================  =========  =======  ==========  ==================
-Part                        Full load  Idle     Idle share  Release 1.1
+Part                        Full load  Idle     Idle share  Release 1.2
 ==========================  =========  =======  ==========  ==================
-Clock network                   3.500    0.789              3.910, 0.806
-Registers                       7.445    0.712              7.389, 0.719
-Combinational logic             8.889    0.290              8.422, 0.319
-Standard cells                 19.834    1.791  9.0%        19.720, 1.843
-Root-gated share                9.463    0.069  0.7%        9.783, 0.057
-RAMs (estimate)                 5.209    1.160  22.3%       5.212, 1.160
-Block (estimate)               25.043    2.951  11.8%       24.932, 3.003
+Clock network                   3.226    0.735              3.500, 0.789
+Registers                       7.328    0.710              7.445, 0.712
+Combinational logic             8.194    0.258              8.889, 0.290
+Standard cells                 18.749    1.703  9.1%        19.834, 1.791
+Root-gated share                9.129    0.072  0.8%        9.463, 0.069
+RAMs (estimate)                 5.209    1.160  22.3%       5.209, 1.160
+Block (estimate)               23.958    2.863  12.0%       25.043, 2.951
 ==========================  =========  =======  ==========  ==================
 
-Idle standard-cell power is 9.0% of full load, against the specification's
-limit of 15%, and the whole block draws 2.951 mW in idle, against the block's
-idle bound of 4.0 mW. At full load the block draws 0.111 mW more than
-release 1.1, over its full-load bound of 24.93 mW, which is listed as open
-(section Estimates and open items). Behind the four root gates sit 9,168 registers and 308 tree
-cells, 47.7% of the standard-cell power at full load. Their power falls to
-0.069 mW in idle, and what remains is the ungated part of the clock tree with
-its registers, the RAM branch, and leakage.
+Idle standard-cell power is 9.1% of full load, against the specification's
+limit of 15%, and the whole block draws 2.863 mW in idle, against the block's
+idle bound of 4.0 mW. At full load the block draws 23.958 mW, under its
+bound of 24.93 mW (release 1.1's figure) and 1.085 mW under release 1.2.
+Behind the four root gates sit 9,143 registers and 282 tree cells, 48.7% of
+the standard-cell power at full load. Their power falls to 0.072 mW in idle,
+and what remains is the ungated part of the clock tree with its registers,
+the RAM branch, and leakage.
 
 The RAM figures are estimates, because they rest on the RAMs' typical-only
 Liberty views. Both views give every RAM the same energy for each clock edge
 and the same leakage (0.129 mW). A RAM is clocked only at its accesses, and
-in the layout of release 1.2 the nine RAMs received 10,871 edges in the
+in the layout of release 1.3 the nine RAMs received 10,871 edges in the
 full-load window and none in idle, where they draw their leakage alone.
-Without the gates (release 1.0) the RAM power hardly changed between the
-windows, as the last column shows. The clock branches that feed the nine
+Without the gates (release 1.0) the RAMs drew 28.4 mW in both windows
+(estimate). The clock branches that feed the nine
 gates, and the gates' latches, still run in idle and count among the standard
 cells.
 
@@ -366,11 +367,8 @@ the RAMs and the RAM power of section 9. The RAMs' own insides are not traced
 by LVS.
 
 The following items are open on the layout from which the views were written,
-which is that of release 1.2 (run r23).
+which is that of release 1.3 (run r28).
 
-- The whole block draws 25.04 mW at full load (TT, estimate), over its bound
-  of 24.93 mW (release 1.1's figure). The item is open in the sign-off
-  configuration's pending list.
 - The DRC deck of the sign-off command ran on 160 of the die's 800 windows.
   The rest of the die is not checked by it.
 - The timing models cover the func mode only (section 2).

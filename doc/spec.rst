@@ -729,17 +729,18 @@ and that bound includes its own 5% derate (11 to 13 ps at SS), so a leaf may lie
 at most about 32 ps from the mean. The goal alone does not hold that, and
 the sign-off command's port skew check at every corner does.
 
-The insertion delays of release 1.2 are given in the following table, as
-mean arrivals at the registers in the functional mode (run r23). The estimate
-of the tree stage puts clk_core's mean at SS about 28 ps above the sign-off
-figure, since it prices clock wires higher than extraction does.
+The insertion delays of release 1.3 are given in the following table, as
+mean arrivals at the registers in the functional mode (run r28). The estimate
+of the tree stage puts clk_core's mean at SS about 17 to 29 ps above the
+sign-off figure (runs r23, r26 and r28), since it prices clock wires higher
+than extraction does.
 
 ======  ==================  ==================  ==============================
 Corner  clk_core            clk_cfg             clk_cfg minus clk_core
 ======  ==================  ==================  ==============================
-SS      231.2 ps            235.2 ps            +4.0 ps
-TT      177.5 ps            175.3 ps            -2.2 ps
-FF      149.7 ps            142.2 ps            -7.5 ps
+SS      235.1 ps            238.0 ps            +2.9 ps
+TT      180.7 ps            177.2 ps            -3.5 ps
+FF      151.3 ps            142.9 ps            -8.4 ps
 ======  ==================  ==================  ==============================
 
 clk_cfg has 495 registers and the smaller tree. BUFx2 LVT cells after its
@@ -749,7 +750,7 @@ than clk_core's longer wires do, so clk_cfg arrives after clk_core at SS and
 before it at FF. Paths between the clocks are timed both ways at every
 corner with these arrivals. The port budgets of each interface count from its
 own clock's mean at each corner, so an integrator must balance the block's
-clock pins to these figures and not to those of release 1.1 (section
+clock pins to these figures and not to those of release 1.2 (section
 Insertion delay of the Douz-GME integration notes).
 
 The RAM branch clocks each RAM at the earliest that its length from the south

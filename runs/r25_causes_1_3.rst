@@ -178,8 +178,9 @@ operator report as its guide, so that operators unchanged since release
 1.1 are built as then (91 of 95 operators). It gave 62,190 cells and
 38,393.2 um2, less than either release, the same as release 1.1's ECO
 reference build of that text. Its layout, from the frozen floorplan through
-every stage, is release 1.3's, which r26 rebuilt byte for byte (DEF md5
-fd971e97). Its power against release 1.2's is given in the following table.
+every stage, is release 1.3's first, which r26 rebuilt byte for byte (DEF
+md5 fd971e97) before r28 changed the tree's skew goal. Its power against
+release 1.2's is given in the following table.
 
 ===============  ===========  ===========  =========
 Class            Release 1.2  Release 1.3  Change
@@ -222,8 +223,9 @@ setup at SS, hold at FF        +27.0, +6.0  +19.1, +7.4
 
 The tree stage's estimate left the worst weight RAM pin at 17.3 ps and
 sign-off at 22.5 ps, so the 15 ps target of the estimate holds at sign-off.
-On release 1.3's layout the RAM branch led the launching registers enough
-without any level (run r26).
+On release 1.3's first layout the RAM branch led the launching registers
+enough without any level (run r26), and on its release layout two steps
+added seven buffers (run r28).
 
 Not checked
 ===========

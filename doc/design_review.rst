@@ -336,7 +336,7 @@ registers (improved by the later capture), shift paths out of a delayed group
 (hold improved) and onto the RAM branch (none, since the branch clocks no
 scan flop) held. The faults that were shown are listed in the following
 table. Run r25 holds the trial of the launch levels on release 1.2's netlist,
-and run r26 is release 1.3's sign-off run (runs/).
+and run r28 is release 1.3's sign-off run (runs/).
 
 ===  ==============================  ========  ==============================  ================================
 #    Failing case                    Severity  Fix                             Test or run
@@ -346,7 +346,7 @@ H1   A port register on a delayed    high      A port register is never        T
      about 50 ps at SS, over the               with other registers only the   its 24 launching registers
      44.45 ps that a port register             launching registers' clock      moved. Sign-off clocks check
      may stray from the mean.                  pins move.                      (port skew) on the trial and on
-                                                                               r26.
+                                                                               r28.
 H2   A level delays every register   medium    Shared leaves keep their other  Trial r25 through the whole
      on the leaf, so their data                registers in place (H1). The    flow: 241 hold buffers in all
      and scan inputs lose hold:                delayed registers' own inputs   against 709, none at a RAM pin;

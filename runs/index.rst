@@ -35,14 +35,22 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r22   297d884  1.2 layouts, trials     +27.0      0          +6.0      0         0 (1)  40,604
    r23   cc0154a  make signoff, clean     +27.0      0          +6.0      0         0      40,604
    r24   cc0154a  release bars of r23     +27.0      0          +6.0      0         0      40,604
+   r25   68f99db  causes, 1.3 trials      +19.3      0          +4.0      0         0 (1)  40,446
+   r26   68f99db  make signoff, clean     +19.3      0          +4.0      0         0      40,446
+   r27   68f99db  release bars, stopped   n/a        n/a        n/a       n/a       n/a    40,446
+   r28   905e153  make signoff, clean     +22.6      0          +5.4      0         0      40,428
+   r29   905e153  release bars of r28     +22.6      0          +5.4      0         0      40,428
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.
 
-runs/signoff.csv holds the figures that the sign-off command wrote in r23
-for release 1.2 (``--record``). runs/r23_clones.txt, runs/r16_clones.txt,
-runs/r13_clones.txt and runs/r08_clones.txt list the register copies of the
-release 1.2 layout, the release 1.1 layout, the release 1.0 layout and the
-earlier copy stage, each copied from the layout's report. r11's figures are
-those of its second layout. r22's figures are those of its last layout,
-which r23 rebuilt byte for byte.
+runs/signoff.csv holds the figures that the sign-off command wrote in r28
+for release 1.3 (``--record``). runs/r28_clones.txt, runs/r23_clones.txt,
+runs/r16_clones.txt, runs/r13_clones.txt and runs/r08_clones.txt list the
+register copies of the release 1.3 layout, the release 1.2 layout, the
+release 1.1 layout, the release 1.0 layout and the earlier copy stage, each
+copied from the layout's report. r11's figures are those of its second
+layout. r22's figures are those of its last layout, which r23 rebuilt byte
+for byte, and r25's those of release 1.3's first layout, which r26 rebuilt
+byte for byte. r27, the release bars of r26, was stopped after eight
+minutes, once r26's miss was found.

@@ -2,15 +2,21 @@
 # ==============================================================================
 # run.py  continuous-integration steps and their tally
 # ==============================================================================
-"""Run the CI steps in order, log each under build/ci, and print a tally."""
+"""Run the CI steps, log each under build/ci, and print a tally."""
 
 import argparse
 import os
 import subprocess
 import sys
+import threading
 import time
 
 SIGNOFF_CONFIG = "signoff/douz_gme.toml"
+
+# The sign-off command's function checks read only the RTL, the benches and
+# the design description, so they run beside the other steps, which run in
+# order.
+PARALLEL = {"function"}
 
 # name, command, steps it needs, time-out in seconds
 STEPS = [
@@ -52,6 +58,13 @@ def tail(path, lines=25):
         return log.readlines()[-lines:]
 
 
+def report(name, passed, note, seconds, log_path, lock):
+    with lock:
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<12} {note}, {seconds:.0f} s, log {log_path}", flush=True)
+        if not passed:
+            sys.stdout.writelines("      " + line for line in tail(log_path))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", help="comma-separated step names")
@@ -61,25 +74,45 @@ def main():
     os.makedirs(args.log_dir, exist_ok=True)
     chosen = set(args.only.split(",")) if args.only else None
     results = {}
-    for name, command, needs, timeout in STEPS:
-        if chosen is not None and name not in chosen:
+    lock = threading.Lock()
+    threads = []
+
+    def background(name, command, timeout):
+        passed, note, seconds, log_path = run_step(name, command, timeout, args.log_dir)
+        results[name] = passed
+        report(name, passed, note, seconds, log_path, lock)
+
+    steps = [step for step in STEPS if chosen is None or step[0] in chosen]
+    for name, command, needs, timeout in steps:
+        if name not in PARALLEL:
+            continue
+        with lock:
+            print(f"....  {name:<12} {' '.join(command)}", flush=True)
+        thread = threading.Thread(target=background, args=(name, command, timeout))
+        thread.start()
+        threads.append(thread)
+
+    for name, command, needs, timeout in steps:
+        if name in PARALLEL:
             continue
         failed_needs = [need for need in needs if results.get(need) is False]
         if failed_needs:
             results[name] = False
-            print(f"FAIL  {name:<12} not run: {', '.join(failed_needs)} failed", flush=True)
+            with lock:
+                print(f"FAIL  {name:<12} not run: {', '.join(failed_needs)} failed", flush=True)
             continue
-        print(f"....  {name:<12} {' '.join(command)}", flush=True)
+        with lock:
+            print(f"....  {name:<12} {' '.join(command)}", flush=True)
         passed, note, seconds, log_path = run_step(name, command, timeout, args.log_dir)
         results[name] = passed
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<12} {note}, {seconds:.0f} s, log {log_path}", flush=True)
-        if not passed:
-            sys.stdout.writelines("      " + line for line in tail(log_path))
+        report(name, passed, note, seconds, log_path, lock)
 
+    for thread in threads:
+        thread.join()
     passed = sum(1 for value in results.values() if value)
     failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 and passed > 0 else 1
+    return 0 if failed == 0 and passed > 0 and len(results) == len(steps) else 1
 
 
 if __name__ == "__main__":

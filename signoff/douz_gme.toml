@@ -193,6 +193,16 @@ command = "make own_ram_clocks THREADS=3"
 says    = "ram_clocks: FAIL 1 of 2 runs"
 needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v"]
 
+# The same check counts every register clock pin too, and must fail in its
+# capture run on a copy whose solver root gate takes scan_en alone as its test
+# enable.
+[[fault]]
+name    = "root_gate_scan_only"
+build   = "python3 tests/signoff/faults/root_gate_scan_only.py build/pnr/6_final.v"
+command = "make own_ram_clocks THREADS=3"
+says    = "ram_clocks: FAIL 1 of 2 runs (capture)"
+needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v"]
+
 # The gate bench must fail on a copy whose RAM gate enables are stuck high,
 # and its test mode run on a copy whose RAM gates have their test enable tied
 # low.

@@ -1,12 +1,11 @@
 // ============================================================================
-// ram_clocks_tb.sv  RAM clock pins with one test input high
+// ram_clocks_tb.sv  Clock pins with one test input high
 // ============================================================================
 `timescale 1ns/1ps
 
 module ram_clocks_tb;
 
   localparam real PERIOD_NS = 5.0;
-  localparam int  MAX_RAMS  = 32;
 
   // --------------------------------------------------------------------------
   // Device under test, idle inputs
@@ -56,32 +55,19 @@ module ram_clocks_tb;
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
   // --------------------------------------------------------------------------
-  // RAM clock pins
+  // Clock pins
   // --------------------------------------------------------------------------
-  // ram_clocks_rams is written for each netlist by the script, as for the
-  // shift test, and the plusargs rams and ramN give the count and the names.
-  wire [MAX_RAMS-1:0] ram_clk;
-  bit                 counting = 1'b0;
-  int                 ram_rises   [MAX_RAMS];
-  int                 ram_unknown [MAX_RAMS];
+  // ram_clocks_pins is written for each netlist by the script. It connects
+  // the clock pin of every RAM, clock gate and register to a clock_pin_count
+  // named count, in the script's order.
+  bit counting = 1'b0;
 
-  ram_clocks_rams rams (.ram_clk(ram_clk));
-
-  for (genvar ram = 0; ram < MAX_RAMS; ram++) begin : g_ram
-    always @(ram_clk[ram]) begin
-      if (counting) begin
-        if (ram_clk[ram] === 1'b1) ram_rises[ram]++;
-        else if (ram_clk[ram] !== 1'b0) ram_unknown[ram]++;
-      end
-    end
-  end
+  ram_clocks_pins pins (.counting(counting));
 
   // --------------------------------------------------------------------------
-  // Test inputs and RAM names
+  // Test inputs
   // --------------------------------------------------------------------------
-  int    edges;
-  int    ram_count;
-  string ram_name [MAX_RAMS];
+  int edges;
 
   initial begin
     int level;
@@ -99,17 +85,6 @@ module ram_clocks_tb;
       $display("CLOCKS FAIL no edge count (+edges)");
       $finish;
     end
-
-    if (!$value$plusargs("rams=%d", ram_count) || ram_count < 1 || ram_count > MAX_RAMS) begin
-      $display("CLOCKS FAIL no RAM list (+rams=1 to %0d)", MAX_RAMS);
-      $finish;
-    end
-    for (int ram = 0; ram < ram_count; ram++) begin
-      if (!$value$plusargs($sformatf("ram%0d=%%s", ram), ram_name[ram])) begin
-        $display("CLOCKS FAIL no name for RAM %0d", ram);
-        $finish;
-      end
-    end
   end
 
   // --------------------------------------------------------------------------
@@ -125,19 +100,46 @@ module ram_clocks_tb;
     repeat (edges) @(negedge clk);
     counting = 1'b0;
 
-    failed = 0;
-    for (int ram = 0; ram < ram_count; ram++) begin
-      $display("ram %s clk rises %0d of %0d edges, unknown %0d", ram_name[ram], ram_rises[ram], edges,
-               ram_unknown[ram]);
-      if (ram_rises[ram] != edges || ram_unknown[ram] != 0) failed++;
-    end
-
+    failed = pins.count.report(edges);
     if (failed == 0) begin
-      $display("CLOCKS PASS %0d RAM clocks, %0d edges", ram_count, edges);
+      $display("CLOCKS PASS %0d clock pins, %0d edges", pins.PINS, edges);
     end else begin
-      $display("CLOCKS FAIL %0d of %0d RAM clocks, %0d edges", failed, ram_count, edges);
+      $display("CLOCKS FAIL %0d of %0d clock pins, %0d edges", failed, pins.PINS, edges);
     end
     $finish;
   end
+
+endmodule
+
+// The counter of the pins, instantiated by ram_clocks_pins with one bit for
+// each pin.
+module clock_pin_count #(
+  parameter int PINS = 1
+) (
+  input wire [PINS-1:0] clk_pin,
+  input bit             counting
+);
+
+  int rises   [PINS];
+  int unknown [PINS];
+
+  for (genvar pin = 0; pin < PINS; pin++) begin : g_pin
+    always @(clk_pin[pin]) begin
+      if (counting) begin
+        if (clk_pin[pin] === 1'b1) rises[pin]++;
+        else if (clk_pin[pin] !== 1'b0) unknown[pin]++;
+      end
+    end
+  end
+
+  // One line per pin, by index, and the number of pins that missed an edge
+  function automatic int report(int edges);
+    int failed = 0;
+    for (int pin = 0; pin < PINS; pin++) begin
+      $display("pin %0d rises %0d of %0d edges, unknown %0d", pin, rises[pin], edges, unknown[pin]);
+      if (rises[pin] != edges || unknown[pin] != 0) failed++;
+    end
+    return failed;
+  endfunction
 
 endmodule

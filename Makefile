@@ -75,7 +75,7 @@ early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 vt: $(PLACED_ODB)
-	python3 scripts/ci/vt_share.py $(PLACED_DEF) --output $(PNR_DIR)/vt.txt
+	python3 scripts/ci/vt_share.py $(PLACED_DEF) --exclude $(SPARE_PREFIX) --output $(PNR_DIR)/vt.txt
 
 ci:
 	python3 scripts/ci/run.py
@@ -99,9 +99,8 @@ signoff: final
 versions:
 	@$(TOOL_VERSIONS)
 
-# The README's picture of the final layout, committed; remade on request
+# The README's picture of the final layout, committed; remade on request.
+# The cells are drawn by density, so that the spare clusters show.
 doc_image:
-	DEF_FILE=$(PNR_DIR)/6_final.def IMAGE_FILE=$(abspath doc/layout.png) IMAGE_SUPPLY=0 \
-	  IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) \
-	  -exit scripts/layout/layout_image.tcl > $(BUILD)/doc_image.log 2>&1 \
-	  || { tail -20 $(BUILD)/doc_image.log; exit 1; }
+	python3 scripts/layout/placement_image.py $(PNR_DIR)/6_final.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --prefix $(SPARE_PREFIX) --scale 2.5 --output doc/layout.png

@@ -69,6 +69,14 @@ foreach gate_name $::env(CLOCK_GATES) enable_name $::env(GATE_ENABLES) {
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
+# Spare flops are held from repair since they were placed, but the tree
+# builder must move their clock pins onto its leaves
+foreach inst [$block getInsts] {
+    if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        $inst setDoNotTouch 0
+    }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -max_skew $::env(CTS_MAX_SKEW) \
@@ -454,6 +462,7 @@ while {1} {
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+hold_tree_and_spares
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 puts "cts: hold endpoints under $::env(HOLD_MARGIN) ps by class: [hold_classes $::env(HOLD_MARGIN)]"

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
-load_design $::env(RESULTS_DIR)/2_2_stitch.odb
+load_design $::env(RESULTS_DIR)/2_3_spares.odb
 
 # ----------------------------------------------------------------------------
 # Repair and legalize

@@ -94,6 +94,24 @@ export PLACE_SEED             = 1
 export MAX_WIRE_LENGTH        = 150
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters of LVT cells on a checkerboard lattice of SPARE_PITCH (um), which
+# leaves every row site within SPARE_REACH (um) of a spare flop after
+# legalization (specification section Spare cells). SPARE_CELLS gives each
+# cluster's cells and counts, ties aside.
+export SPARE_PREFIX           = spare_
+export SPARE_PITCH            = 26
+export SPARE_REACH            = 30
+export SPARE_VT               = L
+export SPARE_TIE_LOW          = TIELOx1
+export SPARE_TIE_HIGH         = TIEHIx1
+export SPARE_TIE_PINS         = 32
+export SPARE_CELLS            = SDFHx1:2 INVx2:4 INVx4:1 NAND2x1:3 NAND2x2:1 NOR2x1:3 NOR2x2:1 \
+                                AOI21x1:2 OAI21x1:2 AOI22x1:1 OAI22x1:1 XOR2x2:2 XNOR2x2:1 MAJx2:1 \
+                                BUFx4:2
+
+# ----------------------------------------------------------------------------
 # Register copies
 # ----------------------------------------------------------------------------
 # The parameter, reciprocal and weight registers broadcast to the projection,
@@ -205,8 +223,11 @@ $(PNR_DIR)/2_1_global.odb: $(PNR_DIR)/1_3_scan.odb $(FLOW_DIR)/global_place.tcl
 $(PNR_DIR)/2_2_stitch.odb: $(PNR_DIR)/2_1_global.odb $(FLOW_DIR)/scan_stitch.tcl
 	$(call PNR_STAGE,scan_stitch,2_2_stitch)
 
-$(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_2_stitch.odb $(FLOW_DIR)/detail_place.tcl
-	$(call PNR_STAGE,detail_place,2_3_detail)
+$(PNR_DIR)/2_3_spares.odb: $(PNR_DIR)/2_2_stitch.odb $(FLOW_DIR)/spare_cells.tcl
+	$(call PNR_STAGE,spare_cells,2_3_spares)
+
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_3_spares.odb $(FLOW_DIR)/detail_place.tcl
+	$(call PNR_STAGE,detail_place,2_4_detail)
 
 # Placed timing in the functional mode, scan controls held
 REPORT_SDC ?= constraints/func.sdc

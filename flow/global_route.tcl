@@ -60,26 +60,9 @@ proc worst_cell_slack {inst} {
 }
 
 # Clock tree cells keep their flavour, since the trees were balanced with it
-proc clock_cells {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
-        lappend found [$inst getName]
-        if {$output ne "NULL"} {
-            lappend found {*}[clock_cells $output]
-        }
-    }
-    return $found
-}
-
 set clock_tree {}
-foreach port {clk_core clk_cfg} {
-    foreach name [clock_cells [[[ord::get_db_block] findBTerm $port] getNet]] {
-        dict set clock_tree $name 1
-    }
+foreach name [clock_tree_cells] {
+    dict set clock_tree $name 1
 }
 
 estimate_parasitics -global_routing

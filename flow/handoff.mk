@@ -50,13 +50,18 @@ HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(DESIGN_NAME).gds \
                    $(HANDOFF_DIR)/$(DESIGN_NAME).v \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
                                                        $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef) \
-                   $(HANDOFF_SDCS) $(HANDOFF_REPORTS)
+                   $(HANDOFF_SDCS) $(HANDOFF_REPORTS) $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
 
 HANDOFF_RUN = mkdir -p $(HANDOFF_DIR)/logs && \
               $(1) -exit $(FLOW_DIR)/handoff.tcl > $(HANDOFF_DIR)/logs/$(2).log 2>&1 \
               || { tail -20 $(HANDOFF_DIR)/logs/$(2).log; exit 1; }
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Inventory of the spare cells, for a later change in the metal layers
+$(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt: $(FINAL_LAYOUT)/reports/spare_inventory.txt
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 

@@ -96,3 +96,47 @@ proc hold_classes {margin} {
     }
     return $counts
 }
+
+# Buffers, inverters and gates of the clock trees, from the clock ports down
+proc clock_cells {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+        lappend found [$inst getName]
+        if {$output ne "NULL"} {
+            lappend found {*}[clock_cells $output]
+        }
+    }
+    return $found
+}
+
+proc clock_tree_cells {} {
+    set found {}
+    foreach port {clk_core clk_cfg} {
+        lappend found {*}[clock_cells [[[ord::get_db_block] findBTerm $port] getNet]]
+    }
+    return [lsort -unique $found]
+}
+
+# The built trees and the spare cells are kept out of every later repair and
+# recovery. The tree was balanced with its cells' sizes and flavours, and the
+# spares must stay where and what the inventory says.
+proc hold_tree_and_spares {} {
+    set block [ord::get_db_block]
+    set held 0
+    foreach name [clock_tree_cells] {
+        [$block findInst $name] setDoNotTouch 1
+        incr held
+    }
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr spares
+        }
+    }
+    puts "held from repair: $held clock tree cells, $spares spare cells"
+}

@@ -12,20 +12,28 @@ from collections import Counter
 
 FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT", "SRAM": "SRAM"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-VERILOG_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(SL|L|R|SRAM))\s+[\\\w]")
-DEF_CELL = re.compile(r"^\s*-\s+\S+\s+(\w+_ASAP7_75t_(SL|L|R|SRAM))\b")
+VERILOG_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(SL|L|R|SRAM))\s+\\?([\w.$\[\]]+)")
+DEF_CELL = re.compile(r"^\s*-\s+\\?(\S+)\s+(\w+_ASAP7_75t_(SL|L|R|SRAM))\b")
 
 
-def count(path):
+def count(path, exclude=None):
     opener = gzip.open if path.endswith(".gz") else open
-    pattern = DEF_CELL if re.search(r"\.def(\.gz)?$", path) else VERILOG_CELL
-    flavours = Counter()
+    is_def = re.search(r"\.def(\.gz)?$", path) is not None
+    flavours, excluded = Counter(), 0
     with opener(path, "rt") as netlist:
         for line in netlist:
-            match = pattern.match(line)
-            if match and not PHYSICAL.match(match.group(1)):
-                flavours[FLAVOURS[match.group(2)]] += 1
-    return flavours
+            match = (DEF_CELL if is_def else VERILOG_CELL).match(line)
+            if not match:
+                continue
+            name, cell, flavour = (match.group(1), match.group(2), match.group(3)) if is_def else \
+                                  (match.group(3), match.group(1), match.group(2))
+            if PHYSICAL.match(cell):
+                continue
+            if exclude and name.startswith(exclude):
+                excluded += 1
+                continue
+            flavours[FLAVOURS[flavour]] += 1
+    return flavours, excluded
 
 
 def main():
@@ -33,9 +41,10 @@ def main():
     parser.add_argument("netlist", help="Verilog netlist or DEF")
     parser.add_argument("--max-slvt", type=float, default=32.0, help="largest SLVT share in percent")
     parser.add_argument("--output", help="also write the table here")
+    parser.add_argument("--exclude", help="instance name prefix of cells left out, such as spare cells")
     args = parser.parse_args()
 
-    flavours = count(args.netlist)
+    flavours, excluded = count(args.netlist, args.exclude)
     total = sum(flavours.values())
     if total == 0:
         print(f"vt_share: no standard cells found in {args.netlist}", file=sys.stderr)
@@ -46,6 +55,8 @@ def main():
         if flavours[flavour]:
             lines.append(f"{flavour:<8} {flavours[flavour]:>8} {100.0 * flavours[flavour] / total:>7.1f}%")
     lines.append(f"{'total':<8} {total:>8}")
+    if args.exclude:
+        lines.append(f"{excluded} cells named {args.exclude}* left out")
     slvt = 100.0 * flavours["SLVT"] / total
     verdict = "PASS" if slvt <= args.max_slvt else "FAIL"
     lines.append(f"SLVT share {slvt:.1f}% against at most {args.max_slvt:g}%: {verdict}")

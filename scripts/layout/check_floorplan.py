@@ -347,7 +347,10 @@ def check_chains(report, layout, masters, settings, chain_file):
             if masters.get(component["master"], {}).get("pins", {}).get(pin) == "OUTPUT":
                 drivers[net_name] = (instance, pin)
 
-    scan_flops = {name for name, c in layout["components"].items() if c["master"].startswith("SDF")}
+    # Spare flops join a chain only when a change puts them to use
+    spare = settings.get("SPARE_PREFIX", "")
+    scan_flops = {name for name, c in layout["components"].items()
+                  if c["master"].startswith("SDF") and not (spare and name.startswith(spare))}
     excluded = settings.get("SCAN_EXCLUDE", "").split()
     chains = []
     count = int(settings["SCAN_CHAINS"])

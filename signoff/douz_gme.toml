@@ -203,6 +203,15 @@ command = "make own_ram_clocks THREADS=3"
 says    = "ram_clocks: FAIL 1 of 2 runs (capture)"
 needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.v"]
 
+# The spare check must fail on a copy of the final layout and its inventory
+# with the spare cluster nearest the core's centre taken out.
+[[fault]]
+name    = "spare_cluster_removed"
+build   = "python3 tests/signoff/faults/spare_cluster_removed.py build/pnr/6_final.def build/pnr/reports/spare_inventory.txt"
+command = "make own_spare_reserve"
+says    = "spare_reserve: FAIL a site lies"
+needs   = ["build/pnr/6_final.def", "build/pnr/reports/spare_inventory.txt"]
+
 # The gate bench must fail on a copy whose RAM gate enables are stuck high,
 # and its test mode run on a copy whose RAM gates have their test enable tied
 # low.

@@ -15,6 +15,8 @@ OWN_THREADS  ?= 3
 # ahead of routing.
 OWN_DB       ?= $(PNR_DIR)/6_final.odb
 OWN_NETLIST  ?= $(PNR_DIR)/6_final.v
+OWN_DEF      ?= $(PNR_DIR)/6_final.def
+OWN_SPARES   ?= $(PNR_DIR)/reports/spare_inventory.txt
 OWN_CHAINS   ?= $(PNR_DIR)/scan_chains.txt
 OWN_SDC      ?= constraints/func.sdc
 OWN_SPEF     ?= $(OWN_DIR)/douz_gme.spef
@@ -32,6 +34,8 @@ OWN_SLVT_PCT        ?= 32
 OWN_LAT_ACC         ?= 17
 OWN_LAT_MAX         ?= 40
 OWN_RESET_CYCLES    ?= 8
+OWN_SPARE_SHARE     ?= 1 3
+OWN_SPARE_CFG_FLOPS ?= 4
 
 # The whole block's idle power, RAMs included, and its full-load power are
 # bounded too (release 1.1 drew 3.00 and 24.93 mW), and no RAM clock edge may
@@ -53,12 +57,12 @@ OWN_ENV = OWN_DIR=$(OWN_DIR) OWN_THREADS=$(OWN_THREADS) OWN_DB=$(OWN_DB) OWN_SDC
 OWN_SIM = $(SIM) $(call SIM_THREADS,$(OWN_THREADS))
 
 .PHONY: own_checks own_spef own_stage_balance own_power own_slvt_share own_clock_report \
-        own_scan_shift own_ram_clocks own_reset_x own_latency own_fault_inputs
+        own_scan_shift own_ram_clocks own_reset_x own_latency own_spare_reserve own_fault_inputs
 
 # The checks run one after the other, so that the thread budget holds under -j
 .NOTPARALLEL: own_checks
 own_checks: own_stage_balance own_power own_slvt_share own_clock_report \
-            own_scan_shift own_ram_clocks own_reset_x own_latency
+            own_scan_shift own_ram_clocks own_reset_x own_latency own_spare_reserve
 
 # ------------------------------------------------------------------------------
 # Shared views
@@ -109,7 +113,7 @@ own_clock_report: own_spef
 
 own_slvt_share:
 	@mkdir -p $(OWN_DIR)
-	@python3 scripts/ci/vt_share.py $(OWN_NETLIST) --max-slvt $(OWN_SLVT_PCT) --output $(OWN_DIR)/slvt_share.txt \
+	@python3 scripts/ci/vt_share.py $(OWN_NETLIST) --exclude $(SPARE_PREFIX) --max-slvt $(OWN_SLVT_PCT) --output $(OWN_DIR)/slvt_share.txt \
 	  && echo "slvt_share: PASS" || { echo "slvt_share: FAIL"; exit 1; }
 
 own_power: own_spef $(OWN_DIR)/cells.v
@@ -122,7 +126,8 @@ own_scan_shift: $(OWN_DIR)/cells.v
 	@python3 scripts/signoff/scan_shift.py --sim "$(OWN_SIM)" --netlist $(OWN_NETLIST) \
 	  --chains $(OWN_CHAINS) --cells $(OWN_DIR)/cells.v --rams "$(OWN_RAMS)" --out $(OWN_DIR)
 
-# Capture with test_mode alone, then scan_en alone
+# Every RAM, gate and register clock pin, with test_mode alone (capture),
+# then scan_en alone
 own_ram_clocks: $(OWN_DIR)/cells.v
 	@python3 scripts/signoff/ram_clocks.py --sim "$(OWN_SIM)" --netlist $(OWN_NETLIST) \
 	  --cells $(OWN_DIR)/cells.v --rams "$(OWN_RAMS)" --out $(OWN_DIR)
@@ -136,6 +141,14 @@ own_latency: $(OWN_DIR)/cells.v
 	@python3 scripts/signoff/latency.py --sim "$(OWN_SIM)" --netlist $(OWN_NETLIST) \
 	  --cells $(OWN_DIR)/cells.v --rams "$(OWN_RAMS)" --bench $(OWN_BENCH) --expected $(OWN_LAT_ACC) \
 	  --limit $(OWN_LAT_MAX) --out $(OWN_DIR)
+
+# Share of the standard-cell area and reach of the free spare flops
+own_spare_reserve:
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/signoff/spare_reserve.py $(OWN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --inventory $(OWN_SPARES) --prefix $(SPARE_PREFIX) --min-share $(word 1,$(OWN_SPARE_SHARE)) \
+	  --max-share $(word 2,$(OWN_SPARE_SHARE)) --reach $(SPARE_REACH) --cells "$(SPARE_CELLS)" \
+	  --flavour $(SPARE_VT) --clock-flops clk_cfg $(OWN_SPARE_CFG_FLOPS) --output $(OWN_DIR)/spare_reserve.txt
 
 # ------------------------------------------------------------------------------
 # Broken inputs

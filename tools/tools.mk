@@ -18,6 +18,10 @@ SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeo
 EQUIV    := eqcheck
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
 
+# Timer settings that every layout and own-check session sources after the
+# constraints, so that the layout tool times as sign-off does
+export TIMER_SETTINGS := $(abspath tools/timer.tcl)
+
 # Slow-corner views, in synthesis order
 SLOW_LIBS := $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
              $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA, \

@@ -36,7 +36,7 @@ include tools/tools.mk
 include scripts/signoff/signoff.mk
 include flow/handoff.mk
 
-.PHONY: synth check_placed equiv equiv_proof early vt ci gate_bench signoff versions doc_image
+.PHONY: synth check_placed equiv equiv_proof early vt ci gate_bench signoff versions doc_image timer_compare
 
 synth: $(SYN_NETLIST)
 
@@ -98,6 +98,23 @@ signoff: final
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# The layout tool's setup slack of the final layout against the sign-off
+# run's, on the same DEF, SPEF, views and constraints, over sign-off's 100
+# worst endpoints at SS
+SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)-routed
+COMPARE_DIR  := $(BUILD)/timer_compare
+
+timer_compare:
+	@mkdir -p $(COMPARE_DIR)
+	@COMPARE_DEF=$(PNR_DIR)/6_final.def COMPARE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  COMPARE_SDC=constraints/func.sdc COMPARE_LIBS="$(LIB_FILES) $(ADDITIONAL_LIBS)" \
+	  COMPARE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" COMPARE_SETTINGS=$(TIMER_SETTINGS) \
+	  COMPARE_OUT=$(COMPARE_DIR)/layout_setup.tsv $(PNR) -exit scripts/layout/timer_compare.tcl \
+	  > $(COMPARE_DIR)/layout.log 2>&1 || { tail -5 $(COMPARE_DIR)/layout.log; echo "timer_compare: FAIL"; exit 1; }
+	@python3 scripts/layout/compare_slacks.py timers $(COMPARE_DIR)/layout_setup.tsv \
+	  $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --worst 100 --limit 10 > $(COMPARE_DIR)/setup.txt; status=$$?; \
+	  tail -3 $(COMPARE_DIR)/setup.txt; exit $$status
 
 # The README's picture of the final layout, committed; remade on request.
 # The cells are drawn by density, so that the spare clusters show.

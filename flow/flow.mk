@@ -208,7 +208,7 @@ FORCE:
 $(PNR_DIR)/1_1_floorplan.odb: $(NETLIST) $(SDC_FILE) $(wildcard constraints/*.sdc) $(PNR_DIR)/inputs.txt \
                               $(FLOW_DIR)/flow.mk $(FLOW_DIR)/setup.tcl \
                               $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/channel_taps.tcl \
-                              $(FLOW_DIR)/pins.tcl
+                              $(FLOW_DIR)/pins.tcl $(TIMER_SETTINGS)
 	$(call PNR_STAGE,floorplan,1_1_floorplan)
 
 $(PNR_DIR)/1_2_pdn.odb: $(PNR_DIR)/1_1_floorplan.odb $(FLOW_DIR)/pdn.tcl

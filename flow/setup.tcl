@@ -52,6 +52,7 @@ proc load_design {{odb ""}} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
+    source $::env(TIMER_SETTINGS)
     set_dont_use $::env(DONT_USE_CELLS)
 
     # M8 and M9 carry only the supply mesh, and the kit leaves them without

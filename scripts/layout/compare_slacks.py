@@ -5,7 +5,9 @@
 """Compare the endpoint slacks and clock arrivals of a layout stage with sign-off.
 
 Differences are the stage's figure minus sign-off's, so a positive one means
-that the stage is optimistic.
+that the stage is optimistic. With "timers" as first argument it compares the
+table of scripts/layout/timer_compare.tcl with that of the sign-off timer on
+the same inputs, on sign-off's worst endpoints, and ends with a verdict.
 """
 
 import argparse
@@ -210,7 +212,98 @@ def compare_clocks(sinks, means, references, signoff_sinks, signoff_references):
             print()
 
 
+# ------------------------------------------------------------------------------
+# Two timers on the same inputs
+# ------------------------------------------------------------------------------
+def read_timer(path, check):
+    """Slacks (ps) of one check, from a timer_compare table or a sign-off
+    sta.tsv, the worse of two rows for one endpoint."""
+    side = {"setup": "max", "hold": "min"}[check]
+    slacks = {}
+    ended = False
+    with open(path) as table:
+        for line_number, line in enumerate(table, 1):
+            line = line.rstrip("\n")
+            if line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            kind = fields[0]
+            if kind == check and len(fields) == 3:
+                slack = number(fields[2], path, line_number)
+            elif kind == "slack" and len(fields) == 7 and fields[1] in ("min", "max"):
+                if fields[1] != side:
+                    continue
+                slack = 1000 * number(fields[4], path, line_number)
+            elif kind == "end" and len(fields) == 1:
+                ended = True
+                continue
+            elif kind in ("setup", "hold", "slack"):
+                raise TableError(f"{path}:{line_number}: unparsed row: {line[:120]!r}")
+            else:
+                continue
+            endpoint = plain(fields[5] if kind == "slack" else fields[1])
+            slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
+    if not ended:
+        raise TableError(f"{path}: no end row, the table is incomplete")
+    if not slacks:
+        raise TableError(f"{path}: no {check} slacks")
+    return slacks
+
+
+def compare_timers(argv):
+    parser = argparse.ArgumentParser(
+        prog="compare_slacks.py timers",
+        description="Layout timer against the sign-off timer on the same inputs")
+    parser.add_argument("layout", help="table of scripts/layout/timer_compare.tcl in the layout tool")
+    parser.add_argument("signoff", help="the same table from OpenROAD, or the sign-off sta.tsv")
+    parser.add_argument("--check", choices=("setup", "hold"), default="setup")
+    parser.add_argument("--worst", type=int, default=100, help="sign-off endpoints compared")
+    parser.add_argument("--limit", type=float, default=10, help="largest |difference| (ps) that passes")
+    args = parser.parse_args(argv)
+
+    try:
+        ours = read_timer(args.layout, args.check)
+        theirs = read_timer(args.signoff, args.check)
+    except (OSError, TableError) as error:
+        print(f"compare_slacks: {error}")
+        print("timer_compare: FAIL")
+        return 1
+
+    worst = sorted(theirs, key=lambda name: (theirs[name], name))[:args.worst]
+    print(f"{args.check} slack of {len(worst)} worst sign-off endpoints, layout minus sign-off (ps)")
+    print(f"{'layout':>9} {'sign-off':>9} {'diff':>7}  endpoint")
+    missing = []
+    differences = []
+    for name in worst:
+        if name not in ours:
+            missing.append(name)
+            print(f"{'-':>9} {theirs[name]:>9.1f} {'-':>7}  {name}")
+            continue
+        difference = ours[name] - theirs[name]
+        differences.append(difference)
+        print(f"{ours[name]:>9.1f} {theirs[name]:>9.1f} {difference:>7.1f}  {name}")
+
+    faults = []
+    if len(worst) < args.worst:
+        faults.append(f"sign-off table has {len(worst)} endpoints, under {args.worst}")
+    if missing:
+        faults.append(f"{len(missing)} endpoints missing from the layout table")
+    if differences:
+        largest = max(abs(value) for value in differences)
+        print(f"max |difference| {largest:.1f} ps over {len(differences)} endpoints "
+              f"(layout from {min(differences):+.1f} to {max(differences):+.1f} ps), limit {args.limit:g} ps")
+        over = sum(abs(value) > args.limit for value in differences)
+        if over:
+            faults.append(f"{over} endpoints differ by more than {args.limit:g} ps")
+    for fault in faults:
+        print(f"compare_slacks: {fault}")
+    print(f"timer_compare: {'FAIL' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
 def main():
+    if sys.argv[1:2] == ["timers"]:
+        return compare_timers(sys.argv[2:])
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("stage", help="table of scripts/layout/stage_slacks.tcl")
     parser.add_argument("--hold", required=True, help="sign-off sta.tsv at the fast corner")

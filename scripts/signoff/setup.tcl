@@ -36,6 +36,7 @@ proc load_design {corner} {
     }
     read_db $::env(OWN_DB)
     read_sdc $::env(OWN_SDC)
+    source $::env(TIMER_SETTINGS)
     source $::env(SET_RC_TCL)
 
     if {$::env(OWN_SPEF) eq "placement"} {

@@ -69,14 +69,6 @@ foreach gate_name $::env(CLOCK_GATES) enable_name $::env(GATE_ENABLES) {
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-# Spare flops are held from repair since they were placed, but the tree
-# builder must move their clock pins onto its leaves
-foreach inst [$block getInsts] {
-    if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-        $inst setDoNotTouch 0
-    }
-}
-
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -max_skew $::env(CTS_MAX_SKEW) \

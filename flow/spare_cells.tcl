@@ -106,91 +106,29 @@ while {1} {
 puts "spare_cells: [llength $centres] clusters, $lattice_count on the lattice, reach $distance um"
 
 # ----------------------------------------------------------------------------
-# Clock of each spare flop
-# ----------------------------------------------------------------------------
-# The first flop of a cluster takes the clock net of the nearest functional
-# register, so a change finds a flop of the local clock and gate already on
-# the tree. The second takes the nearest register of the other clock instead
-# where one lies within SPARE_REACH, so that clusters at the edge of the
-# register file hold a flop of each clock.
-proc clock_port {net} {
-    foreach bterm [$net getBTerms] {
-        return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return ""
-    }
-    foreach pin {CLK A} {
-        set source [[$driver getInst] findITerm $pin]
-        if {$source ne "NULL" && [$source getNet] ne "NULL"} {
-            return [clock_port [$source getNet]]
-        }
-    }
-    return ""
-}
-
-set registers [dict create clk_core {} clk_cfg {}]
-foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-    set port [clock_port [$clock_pin getNet]]
-    if {![dict exists $registers $port]} {
-        error "spare_cells: [$inst getName] is clocked from '$port'"
-    }
-    lassign [$inst getLocation] rx ry
-    dict lappend registers $port [list [dbu $rx] [dbu $ry] [$clock_pin getNet]]
-}
-
-# Nearest register of one clock: its clock net and distance
-proc nearest_clock {x y port} {
-    global registers
-    set best_distance 1e9
-    set best NULL
-    foreach register [dict get $registers $port] {
-        lassign $register rx ry net
-        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $net
-        }
-    }
-    return [list $best $best_distance]
-}
-
-# ----------------------------------------------------------------------------
 # Clusters
 # ----------------------------------------------------------------------------
 # Cells stand in three rows around the centre, the flops in the middle one.
-# Every input but a flop's clock is tied low through a TIELO of the cluster,
-# one for each SPARE_TIE_PINS inputs, outputs stay open, and the TIEHI is a
-# reserve for the change itself. Every spare is held from repair at once. The
-# clock tree stage frees the flops while it builds the tree.
+# Every input, a flop's clock too, is tied low through a TIELO of the
+# cluster, one for each SPARE_TIE_PINS inputs, outputs stay open, and the
+# TIEHI is a reserve for the change itself. A change moves a flop's clock pin
+# to the nearest leaf net of its clock, which the inventory gives. Clocked
+# here, the spare flops drew the tree out to every cluster and added about
+# 0.5 mW of clock network power (run r34). Every spare is held from repair.
 set row_height [dbu [[[lindex [$block getRows] 0] getSite] getHeight]]
 set site_width [dbu [[[lindex [$block getRows] 0] getSite] getWidth]]
 set flavour "_ASAP7_75t_$::env(SPARE_VT)"
 set spare_count 0
 set spare_area 0.0
 set cluster_index 0
-set flop_clocks [dict create]
 foreach centre $centres {
     lassign $centre cx cy
     set cluster [format "%sc%02d" $prefix $cluster_index]
-
-    lassign [nearest_clock $cx $cy clk_core] core_net core_distance
-    lassign [nearest_clock $cx $cy clk_cfg] cfg_net cfg_distance
-    if {$core_distance <= $cfg_distance} {
-        set clock_nets [list $core_net [expr {$cfg_distance <= $::env(SPARE_REACH) ? $cfg_net : $core_net}]]
-    } else {
-        set clock_nets [list $cfg_net [expr {$core_distance <= $::env(SPARE_REACH) ? $core_net : $cfg_net}]]
-    }
 
     set placed [list [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE_HIGH)$flavour] ${cluster}_tiehi]]
     set tie_pins $::env(SPARE_TIE_PINS)
     set tie_index -1
     set tie_nets {}
-    set flop_index 0
     foreach entry $::env(SPARE_CELLS) {
         lassign [split $entry :] cell count
         set master [$db findMaster $cell$flavour]
@@ -201,13 +139,6 @@ foreach centre $centres {
             set inst [odb::dbInst_create $block $master [format "%s_%s_%d" $cluster [string tolower $cell] $n]]
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} continue
-                if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    set clock_net [lindex $clock_nets $flop_index]
-                    $iterm connect $clock_net
-                    dict incr flop_clocks [$clock_net getName]
-                    incr flop_index
-                    continue
-                }
                 if {$tie_pins == $::env(SPARE_TIE_PINS)} {
                     incr tie_index
                     set tie [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE_LOW)$flavour] \
@@ -260,10 +191,5 @@ foreach centre $centres {
 }
 global_connect
 puts [format "spare_cells: %d cells in %d clusters, %.1f um2" $spare_count $cluster_index $spare_area]
-dict for {name flops} $flop_clocks {
-    set net [$block findNet $name]
-    set driver [expr {[$net getFirstOutput] eq "NULL" ? "port" : [[[$net getFirstOutput] getInst] getName]}]
-    puts "spare_cells: $flops spare flops on $name from $driver, clock [clock_port $net]"
-}
 
 save_stage 2_3_spares

@@ -33,22 +33,29 @@ RUNS = (("capture", 1, 0),
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
+STATEMENT = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|[A-Za-z_]\w*)\s*\(([^;]*)\);", re.M)
 
 
-def find_clock_pins(netlist, cells):
-    """Clock gates and registers of a flat netlist, in netlist order, and the
-    clocked cells that neither pattern matches."""
+def find_clock_pins(netlist, cells, exclude=None):
+    """Clock gates and registers of a flat netlist, in netlist order, the
+    clocked cells that neither pattern matches, and the count of instances
+    left out by name."""
     models = re.findall(r"^\s*module\s+(\w+)\s*\(([^)]*)\)", Path(cells).read_text(), re.M)
     clocked = {name for name, ports in models if CELL_CLOCK in re.findall(r"\w+", ports)}
-    gates, registers, others = [], [], set()
-    for cell, name in INSTANCE.findall(Path(netlist).read_text()):
-        if GATE.match(cell) and cell in clocked:
+    gates, registers, others, excluded = [], [], set(), 0
+    for cell, name, connections in STATEMENT.findall(Path(netlist).read_text()):
+        clock = re.search(rf"\.{CELL_CLOCK}\(\s*\\?([^\s)]*)", connections)
+        # A spare flop counts once a change has put its clock pin on a clock
+        if (exclude and name.lstrip("\\").startswith(exclude) and cell in clocked
+                and clock is not None and clock.group(1).startswith(exclude)):
+            excluded += 1
+        elif GATE.match(cell) and cell in clocked:
             gates.append(name)
         elif REGISTER.match(cell) and cell in clocked:
             registers.append(name)
         elif cell in clocked or GATE.match(cell) or REGISTER.match(cell):
             others.add(cell)
-    return gates, registers, others
+    return gates, registers, others, excluded
 
 
 def write_pin_probe(path, netlist, pins):
@@ -163,6 +170,7 @@ def main():
     parser.add_argument("--out", required=True, help="report folder")
     parser.add_argument("--edges", type=int, default=64, help="clock edges counted in each run")
     parser.add_argument("--timeout", type=int, default=300, help="seconds allowed for each run")
+    parser.add_argument("--exclude", help="instance name prefix of flops left out, such as tied spare flops")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -180,7 +188,7 @@ def main():
         return 1
 
     # Clock gates and registers, by the kit's cell names
-    gates, registers, others = find_clock_pins(args.netlist, args.cells)
+    gates, registers, others, excluded = find_clock_pins(args.netlist, args.cells, args.exclude)
     if others:
         print(f"ram_clocks: FAIL {args.netlist} holds clocked cells outside the counted kinds: "
               f"{' '.join(sorted(others))}")
@@ -205,7 +213,8 @@ def main():
     verdict = "PASS" if not failed else "FAIL"
     detail = f"{len(RUNS)} runs" if not failed else f"{len(failed)} of {len(RUNS)} runs ({', '.join(failed)})"
     lines.append(f"ram_clocks: {verdict} {detail}, {len(rams)} RAM, {len(gates)} gate and {len(registers):,} "
-                 f"register clock pins, {args.edges} edges each, {time.time() - start:.0f} s")
+                 f"register clock pins, {args.edges} edges each, {time.time() - start:.0f} s"
+                 + (f", {excluded} named {args.exclude}* left out" if args.exclude else ""))
     report = "\n".join([f"Clock pins at 200 MHz, idle inputs, resets deasserted ({args.netlist})", ""] + lines)
     (out / "ram_clocks.txt").write_text(report + "\n")
     print(report)

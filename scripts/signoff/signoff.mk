@@ -130,7 +130,7 @@ own_scan_shift: $(OWN_DIR)/cells.v
 # then scan_en alone
 own_ram_clocks: $(OWN_DIR)/cells.v
 	@python3 scripts/signoff/ram_clocks.py --sim "$(OWN_SIM)" --netlist $(OWN_NETLIST) \
-	  --cells $(OWN_DIR)/cells.v --rams "$(OWN_RAMS)" --out $(OWN_DIR)
+	  --cells $(OWN_DIR)/cells.v --rams "$(OWN_RAMS)" --exclude $(SPARE_PREFIX) --out $(OWN_DIR)
 
 own_reset_x: $(OWN_DIR)/cells.v
 	@python3 scripts/signoff/reset_x.py --sim "$(OWN_SIM)" --netlist $(OWN_NETLIST) \
@@ -148,7 +148,7 @@ own_spare_reserve:
 	@python3 scripts/signoff/spare_reserve.py $(OWN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --inventory $(OWN_SPARES) --prefix $(SPARE_PREFIX) --min-share $(word 1,$(OWN_SPARE_SHARE)) \
 	  --max-share $(word 2,$(OWN_SPARE_SHARE)) --reach $(SPARE_REACH) --cells "$(SPARE_CELLS)" \
-	  --flavour $(SPARE_VT) --clock-flops clk_cfg $(OWN_SPARE_CFG_FLOPS) --output $(OWN_DIR)/spare_reserve.txt
+	  --flavour $(SPARE_VT) --leaf-flops clk_cfg $(OWN_SPARE_CFG_FLOPS) --output $(OWN_DIR)/spare_reserve.txt
 
 # ------------------------------------------------------------------------------
 # Broken inputs

@@ -89,8 +89,8 @@ def main():
     parser.add_argument("--reach", type=float, default=30.0, help="largest distance to a free spare flop (um)")
     parser.add_argument("--cells", required=True, help="each cluster's cells as CELL:COUNT, ties aside")
     parser.add_argument("--flavour", required=True, help="the spares' flavour suffix, such as L")
-    parser.add_argument("--clock-flops", nargs=2, action="append", default=[], metavar=("CLOCK", "COUNT"),
-                        help="least number of free spare flops on a clock")
+    parser.add_argument("--leaf-flops", nargs=2, action="append", default=[], metavar=("CLOCK", "COUNT"),
+                        help="least number of free spare flops within reach of a leaf of a clock")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -142,18 +142,16 @@ def main():
             if pin in ("VDD", "VSS"):
                 continue
             net = connected[name].get(pin)
-            if direction == "INPUT" and pin != "CLK" and not TIE.match(master):
+            if direction == "INPUT" and not TIE.match(master):
                 if net is None or not TIE.match(drivers.get(net, "")):
                     floating.append(f"{name}/{pin}")
-            elif pin == "CLK" and net is None:
-                floating.append(f"{name}/CLK")
         outputs = [connected[name].get(p) for p, d in pins.items() if d == "OUTPUT"]
         loaded = [net for net in outputs if net is not None and len(nets[net]) > 1]
         tied = all(TIE.match(drivers.get(connected[name].get(p), "")) for p, d in pins.items()
-                   if d == "INPUT" and p not in ("CLK", "VDD", "VSS"))
+                   if d == "INPUT" and p not in ("VDD", "VSS"))
         if loaded and not TIE.match(master):
             used.append(name)
-        elif FLOP.match(master) and tied and connected[name].get("CLK") is not None:
+        elif FLOP.match(master) and tied:
             width, height = sizes.get(master, (0.0, 0.0))
             free_flops.append((x / units + width / 2, y / units + height / 2, name))
     if floating:
@@ -177,29 +175,42 @@ def main():
         failures.append(f"{len(unlike)} clusters differ from the planned cells, such as {unlike[0]}")
 
     # Inventory against the layout
-    listed = {}
+    listed, header = {}, []
     for line in inventory_text.splitlines():
         words = line.split()
-        if not words or words[0].startswith("#") or words[0] == "name":
+        if not words or words[0].startswith("#"):
             continue
-        listed[words[0]] = words
+        if words[0] == "name":
+            header = words
+            continue
+        listed[words[0]] = dict(zip(header, words))
+    if not header or not {"name", "cell", "x_um", "y_um"} <= set(header):
+        failures.append("inventory has no header with name, cell, x_um and y_um")
+        listed = {}
     absent = sorted(set(spares) - set(listed))
     extra = sorted(set(listed) - set(spares))
     moved = [name for name in set(spares) & set(listed)
-             if listed[name][1] != spares[name][0]
-             or abs(float(listed[name][2]) - spares[name][1] / units) > 0.001
-             or abs(float(listed[name][3]) - spares[name][2] / units) > 0.001]
+             if listed[name].get("cell") != spares[name][0]
+             or abs(float(listed[name]["x_um"]) - spares[name][1] / units) > 0.001
+             or abs(float(listed[name]["y_um"]) - spares[name][2] / units) > 0.001]
     if absent or extra or moved:
         failures.append(f"inventory differs from the layout: {len(absent)} spares unlisted, "
                         f"{len(extra)} listed but absent, {len(moved)} with another cell or place")
 
-    # Free flops of each clock, by the inventory's clock column
-    for clock, least in args.clock_flops:
-        count = sum(1 for _, _, name in free_flops
-                    if name in listed and len(listed[name]) > 7 and listed[name][7].split("/")[0] == clock)
-        lines.append(f"free spare flops on {clock:<10} {count:7d}")
+    # Free flops near a leaf of each clock, by the inventory's columns
+    for clock, least in args.leaf_flops:
+        distance = f"{clock}_um"
+        if distance not in header:
+            failures.append(f"inventory has no column {distance}")
+            continue
+        count = 0
+        for _, _, name in free_flops:
+            value = listed.get(name, {}).get(distance, "-")
+            if value != "-" and float(value) <= args.reach:
+                count += 1
+        lines.append(f"free spare flops within {args.reach:g} um of a {clock} leaf {count:5d}")
         if count < int(least):
-            failures.append(f"{count} free spare flops on {clock}, fewer than {least}")
+            failures.append(f"{count} free spare flops within {args.reach:g} um of a {clock} leaf, fewer than {least}")
 
     # Reach: every row site to the nearest free flop
     worst, worst_site = 0.0, None

@@ -418,3 +418,78 @@ K3   The section said that the       low       The section gives r28's two     T
      launch level, which r26 held
      but r28 does not.
 ===  ==============================  ========  ==============================  ================================
+
+Review of the spare cells
+=========================
+
+The spare reserve of release 1.4 changes the floorplan, and its first plan
+(section Spare cells as it stood for run r30) was reviewed against the
+requirements alone, on three cases: a change of 30 gates and two registers in
+a lane accumulator at the densest point of the logic, a change that needs a
+register in the clk_cfg domain, and the reserve's leakage and SLVT share in
+idle and at full load. The cluster's area, the reserve's size and leakage and
+the leg delay of the plan were found right. The faults that were shown are
+listed in the following table. The plan of run r31 carries the fixes, and
+the release's (run r35) ties the spare flops' clocks too, after run r34
+showed their clock power.
+
+===  ==============================  ========  ==============================  ================================
+#    Failing case                    Severity  Fix                             Test or run
+===  ==============================  ========  ==============================  ================================
+S1   A 30-gate, two-register         high      A cluster holds 25 gates and    Own spare check: reach and
+     change at the densest point               two flops (19 before), so such  cluster cells (r31). Not done:
+     finds 19 gates and two flops              a change takes the nearest      no trial change was made, and
+     within 30 um, and the rest                cluster and one more within     paths that close within a few
+     52 to 78 um away, at 114 to               52 um. The section gives the    tens of ps stay outside what a
+     150 ps a gate, beyond the                 delay of a spare at 30 and      spare can reach.
+     accumulators' slack.                      52 um and states that such
+                                               paths are out of reach.
+S2   The section's remedy, sizing    high      The remedy is gone. The spares  Own spare check: cluster cells
+     a neighbour, changes a base               are LVT, with x2 NAND2 and      and flavour (r31).
+     layer, and the reserve had                NOR2, an INVx4 and two BUFx4
+     only x1 gates and RVT cells.              in each cluster.
+S3   No spare flop was sure to be    high      The inventory gives each spare  Own spare check: at least four
+     on clk_cfg beside the                     flop's nearest clk_cfg and      free flops within 30 um of a
+     register file, and a new bit              clk_core leaf, and the check    clk_cfg leaf (r35). That item
+     had no reset.                             requires four free flops near   was seen to fail with a minimum
+                                               a clk_cfg leaf. The section     of 100 (r31).
+                                               gives the reset through a NOR2
+                                               or AOI21 on D.
+S4   Counting the RVT spares in      high      The SLVT share is counted over  Own SLVT check and the CI
+     the SLVT share lowers it by               the functional cells, the       flavour report (r34, r35).
+     0.8 points at 32%, which                  spares left out by name.
+     relaxes the limit.
+S5   One TIELO drove 47 inputs,      medium    One TIELO for each 32 inputs,   Sign-off electrical check (r30,
+     which any fanout limit under              two in a cluster. Neither the   r35).
+     47 would fail on nets that                kit's Liberty nor the
+     repair may not mend.                      constraints limit fanout.
+S6   The spare flops were not held   medium    Every spare is held from its    Own spare check (r31, r35);
+     before the clock tree, and the            creation, and the flops' clock  fault spare_cluster_removed
+     check could not see a swapped             pins are tied, so the tree      (r35).
+     or missing spare.                         builder never connects them.
+                                               The check compares each
+                                               cluster with the planned
+                                               cells.
+S7   The check took any flop that    medium    A free flop drives nothing and  Own spare check (r31, r35);
+     drives nothing as free, even              has every input, its clock      fault spare_cluster_removed
+     with an open clock or untied              included, tied. Not done: the   (r35).
+     D, and was not seen to fail.              check does not place a 30-gate
+                                               change.
+S8   The spare flops' clock power    low       Measured (r34): with the        Own power check and hand-off
+     was not stated. Spares on                 flops clocked, the clock        power report (r34, r35).
+     ungated clocks draw it in                 network drew 3.706 mW at full
+     idle too.                                 load, over its 3.5 mW target.
+                                               The flops' clock pins are now
+                                               tied, and a change connects
+                                               one to a leaf.
+S9   A used spare's scan link and    low       The section gives the hold      Not done: no trial change puts
+     new paths had no hold rule,               rule, the delay cells (BUFx4    a spare on a chain.
+     and the unchained flops were              and INVx2 pairs) and the chain
+     not named as exempt.                      insertion, and the scan checks
+                                               leave the spares out by name.
+S10  The derivation took 30 um as    low       The derivation now starts from  Section Spare cells; own spare
+     given, left out the output                the 30 um limit, counts the     check (r31).
+     slew, miscounted a smaller                slew, gives the core size, the
+     reach's cost and the table's              cost of half the reach and the
+     area column.                              column as a row total.
+===  ==============================  ========  ==============================  ================================

@@ -348,6 +348,35 @@ While test_mode or scan_en is high, every root and RAM clock gate is open, so
 the RAMs receive every clk_core edge. The test ports are specified in section
 Test ports of the Douz-GME interface specification.
 
+Spare cells
+===========
+
+The layout holds 74 clusters of spare cells for later changes in the metal
+layers (section Spare cells of the Douz-GME specification). Each cluster has
+25 LVT gates, two SDFHx1 flops and three tie cells, and the 2,220 spares take
+264.3 um2, 2.6% of the standard-cell area without them. Every spare input,
+the flops' clock pins included, is tied low through a TIELOx1, and every
+output is open, so the spares draw only leakage. The spare flops are not on
+the clock tree or the scan chains. The spares' places, cells and nets are
+listed in douz_gme_spares.txt, the layout's inventory, which ``make
+handoff`` copies. For each spare flop it also gives the nearest leaf net of
+clk_core and of clk_cfg, with the distance and the root gates behind it. In
+release 1.4 (run r35), 84 of the 148 spare flops lie within 30 um of a
+clk_core leaf and 14 within 30 um of a clk_cfg leaf. The farthest, in the
+rows that hold no logic, lie up to 121 um from a leaf.
+
+The cell counts of the design with and without the spares are given in the
+following table (run r35). No size figure of the design counts the spares
+as function.
+
+=======================================  ==============  ==============
+Count                                    Without spares  With spares
+=======================================  ==============  ==============
+synthesized cells                        62,190          62,190 (none)
+placed cells, fill and taps aside        68,962          71,182
+standard-cell area                       10,279.8 um2    10,544.1 um2
+=======================================  ==============  ==============
+
 Routing over the block
 ======================
 

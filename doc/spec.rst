@@ -682,7 +682,7 @@ Part                Cells                                         Placement
 ==================  ============================================  ==================================
 root                a BUFx12f SLVT buffer on the clock pin        beside the pin on the south edge
 root gates          ICGx5 SLVT to start with, sized by the tree   on the trunk nets, two or three
-                    builder and the repairs (ICGx3 to ICGx8DC)    levels below the root
+                    builder (ICGx5 to ICGx8DC SLVT)               levels below the root
 register tree       BUFx4, BUFx8 and BUFx12f SLVT buffers, leaf   built by the tree builder, at most
                     clusters of up to 64 sinks, buffers at most   55 ps of slew at the registers and
                     100 um apart                                  a skew goal of 42 ps
@@ -707,8 +707,13 @@ built. All nine hang on the RAM branch, which starts at the clock pin and not
 behind any root gate, because a RAM is accessed while any root gate may be
 closed.
 
-The tree cells are SLVT, and the VT recovery after global routing leaves every
-cell of the clock trees in the flavour that the trees were balanced with. On
+The tree cells are SLVT. Once the trees are built, every one of their cells
+(root buffers, root and RAM gates, tree and launch level buffers, and the
+clk_cfg delay cells) is held from the repairs, the VT recovery and the power
+recovery of the later stages, so it keeps the size and the flavour that the
+trees were balanced with. In release 1.3 the timing repair of the tree stage
+had resized the pipeline's root gate to an LVT cell (ICGx6p67DC LVT, run
+r28), where nothing asked for LVT. On
 the release 1.1 layout the same tree of LVT buffers reached the registers
 44 ps later at SS (run r21). Leaf clusters of 64 sinks, against about 29 with
 the builder's own choice, and buffers at most 100 um apart cut the clock
@@ -1121,6 +1126,135 @@ IR drop must be at most 3% of the supply on each rail (21 mV at the 0.70 V of
 the typical corner at which it is analysed), at the workload's power with 5 mW
 added for each field RAM and 8 mW for the weight RAM (48 mW for the nine).
 
+Spare cells
+-----------
+
+The block holds a reserve of spare cells, so that a logic change found after
+the base layers are fixed can be made in the metal layers alone. The reserve
+is sized for a change of some tens of gates and a few registers anywhere in
+the logic. Spare cells are not part of the function, so every size figure of
+the design gives them apart, and the SLVT share is counted without them. The
+synthesized netlist has none.
+
+The spares stand in clusters. Each cluster holds the cells in the following
+table, all LVT, with the total area of each row.
+
+=============  =====  ==========  ================================================
+Cell           Count  Area (um2)  Use in a change
+=============  =====  ==========  ================================================
+SDFHx1         2      0.729       register, with scan
+INVx2          4      0.233       inversion, hold delay in pairs
+INVx4          1      0.087       inversion with drive
+NAND2x1        3      0.262       AND and OR functions, muxing with the others
+NAND2x2        1      0.146       the same, driving a long leg
+NOR2x1         3      0.262       AND and OR functions, a reset term on D
+NOR2x2         1      0.146       the same, driving a long leg
+AOI21x1        2      0.233       and-or terms, a mux with an inverter
+OAI21x1        2      0.233       or-and terms
+AOI22x1        1      0.146       a two-input mux with an inverter
+OAI22x1        1      0.146       or-and terms of four inputs
+XOR2x2         2      0.321       compare, parity, a sum bit
+XNOR2x2        1      0.160       compare
+MAJx2          1      0.131       a carry bit, with the two XOR2x2 a full adder
+BUFx4          2      0.204       drive across the cluster pitch, hold delay
+TIELOx1        2      0.087       tie the cluster's spare inputs low
+TIEHIx1        1      0.044       a constant 1 for the change
+=============  =====  ==========  ================================================
+
+A cluster holds 25 logic gates and two flops in 3.57 um2. Each TIELOx1 ties
+at most 32 inputs (60 in a cluster). A change of 30 gates and two registers
+takes the nearest cluster, which is within 30 um of any point, and the rest
+from the next, which lies within about 52 um.
+
+The clusters stand on a checkerboard lattice of 26 um pitch over the core
+(311.5 x 240.6 um), so that every point lies within 26 um (Manhattan) of a
+lattice point. A lattice point on a macro moves to the nearest row, and a
+point of the rows left farther than 26 um from every cluster gets a cluster
+of its own. Legalization moves the cells by up to about 1 um, and the 4 um
+between the lattice's 26 um and the 30 um limit cover it.
+
+The 30 um limit sets what a change can reach. At SS, with the flow's wire
+estimate (32.3 ohm and 0.173 fF per um), a 30 um leg adds 5.2 fF and 2.5 ps
+of wire delay. A NAND2x1 LVT output slows by 3.4 to 5.1 ps per fF, so a leg
+costs 18 to 27 ps at its driver, and its output slew grows from about 20 ps
+to 54 to 87 ps, which slows the next gate by about 10 to 15 ps. A spare gate
+inserted in a path adds a leg to it, its own delay of 13 to 21 ps and a leg
+back, about 70 to 100 ps at 30 um and 110 to 150 ps at 52 um. A change can
+therefore be made on
+paths with that much setup slack, which excludes the accumulators, the
+projections and the other stages that the layout closes within a few tens of
+ps. A change there must first find its slack in the same metal change, for
+example by moving a load to a BUFx4 of the cluster. Halving the reach would
+take four times the clusters, about 10% of the standard-cell area, beyond
+the 3% limit.
+
+The spares are LVT. LVT is the flavour of most of the block's faster logic,
+and a spare cannot change flavour in metal. At TT the reserve leaks about
+2.2 uW in LVT (0.2 uW in RVT, 22 uW in SLVT), and at SS about 21 uW, both
+below 0.1% of the block's idle power. The SLVT share is counted over the
+functional cells only, so the reserve does not move it.
+
+Every spare input, a flop's clock included, is tied to a TIELOx1 of its cluster,
+and every output is left open. No input is tied to a rail directly, because a
+change must be able to cut a tie in metal without touching the cell. With all
+inputs low, every spare gate's output is constant, and no spare gate
+switches. Neither the kit's Liberty nor the constraints limit fanout, and a
+tie output has no capacitance limit.
+
+The spare flops' clock pins are tied low like their other inputs, so the
+flops are not on the clock tree and draw no clock power. A change connects a
+flop's clock pin in metal to the nearest leaf net of the clock that it needs.
+The inventory gives, for every spare flop, the nearest leaf net of a
+functional register of clk_core and of clk_cfg, its distance and the root
+gates behind it. The flop then joins that leaf's branch with one more pin on
+the leaf buffer (about 0.5 fF and the wire to it), so it is clocked within a
+few ps of the leaf's other sinks, and the change is timed again at both
+corners. In the first layout of release 1.4 the spare flops were clocked
+from the nearest register's net before the tree was built (run r34). The
+tree then reached out to every cluster, the empty rows and the RAM channels
+included: clk_core's tree grew from 14,920 to 16,772 um of wire and from 312
+to 322 buffers, and the clock network drew 3.706 mW at full load, over its
+3.5 mW target (3.226 mW in release 1.3).
+
+SDFHx1 has no reset. A register that needs one takes the domain's
+synchronised reset through a NOR2 or AOI21 of the cluster in front of D, as
+the functional registers do. The clk_cfg leaves lie at the west end, beside
+the register file, so a change in the clk_cfg domain takes a flop of a
+cluster there. The own check requires at least four free spare flops within
+30 um of a clk_cfg leaf.
+
+The spare flops are not on the scan chains, and the scan checks leave them
+out by name. An unused spare has a tied D and tests nothing, so on a chain it
+would only lengthen one of the 16 chains and tie the chain order to the
+lattice. A change that puts a flop to use cuts the nearest chain link between
+two flops of the flop's clock (one QN to SI wire), inserts the flop there and
+connects SE to the nearest scan_en buffer, all in metal. The chain then
+carries one more inversion, and the chain list and the scan shift check are
+updated with it. The new link and every new path are timed for hold at FF in
+both modes, and a link short of hold takes a BUFx4 or a pair of INVx2 of the
+cluster (about 17 ps and 10 ps at FF).
+
+Every spare and its tie nets are held from repair as they are created, ahead
+of detailed placement. Legalization and routing take them in like any other
+cell, while no repair, resizing, flavour recovery or power recovery reaches
+them, and the tree builder does not see the tied flops. The tree stage holds
+the cells of the built clock trees in the same way before its timing repair
+(section Clock tree).
+
+The final stage writes an inventory of every spare (reports/spare_inventory.txt
+of the layout, handed over as douz_gme_spares.txt): its name, cell, origin and
+orientation in um as in the DEF, cluster and net (a tie cell's output), and
+for a flop the nearest clk_core and clk_cfg leaf nets with their distances
+and gates. A change in the metal layers is planned from this list. The own
+check make own_spare_reserve reads the final DEF and the inventory and fails
+when the spares' area lies outside 1% to 3% of the standard-cell area
+without them (fill, decap and taps aside), a cluster's cells differ from the
+table, a spare input (a flop's clock included) is not tied to a tie cell,
+the inventory differs from the DEF, fewer than four free spare flops lie
+within 30 um of a clk_cfg leaf, or a row site lies more than 30 um
+(Manhattan, from the site's centre to the flop's) from the nearest free
+spare flop. A free flop drives nothing and has every input tied.
+
 Port timing
 ===========
 
@@ -1212,8 +1346,8 @@ SLVT share of cells                   32%                       project script
 utilisation, pins, macros, chains     sections 9 and 11         layout checker
 scan shift through every chain        16 chains                 project simulation
 RAM clocks in scan shift              every shift edge          project simulation
-RAM clocks, test_mode or scan_en      every edge                project simulation
-alone
+RAM, gate and register clocks,        every edge                project simulation
+test_mode or scan_en alone
 control outputs after reset           never unknown             four-state simulation
 hold buffers, every repair stage      400, 100 on the weight    project clock report
                                       RAM's pins (release 1.3)

@@ -160,6 +160,22 @@ FF      clk_core  151.3 ps               51.3 to 176.5 ps     149.7 ps
 FF      clk_cfg   142.9 ps               129.9 to 153.6 ps    142.2 ps
 ======  ========  =====================  ===================  ===============
 
+The clock gates of the final layout of release 1.4 (run r35) are the cells in
+the following table. All are SLVT, the flavour that the trees were balanced
+with, and the repairs after the tree stage leave every tree cell as it was
+built. In release 1.3 the pipeline's root gate had been resized to
+ICGx6p67DC LVT (run r28).
+
+=====================  ===========================  ==========================
+Gate                   Cell                         Clocks
+=====================  ===========================  ==========================
+u_gate_pipe.u_icg      ICGx8DC_ASAP7_75t_SL         pipeline, lanes, weight map
+u_gate_solver.u_icg    ICGx6p67DC_ASAP7_75t_SL      solver
+u_gate_writer.u_icg    ICGx8DC_ASAP7_75t_SL         field writer
+u_gate_result.u_icg    ICGx8DC_ASAP7_75t_SL         result stream
+nine u_ram_gate.u_icg  ICGx8DC_ASAP7_75t_SL         one RAM each
+=====================  ===========================  ==========================
+
 The timing models carry the same trees as the min and max clock tree paths of
 clk_core and clk_cfg. The block was timed with both clocks reaching its two
 clock pins at the same time, so any skew between those pins at the top level

@@ -713,7 +713,7 @@ clk_cfg delay cells) is held from the repairs, the VT recovery and the power
 recovery of the later stages, so it keeps the size and the flavour that the
 trees were balanced with. In release 1.3 the timing repair of the tree stage
 had resized the pipeline's root gate to an LVT cell (ICGx6p67DC LVT, run
-r28), where nothing asked for LVT. On
+r28) after the tree was balanced with its SLVT cell. On
 the release 1.1 layout the same tree of LVT buffers reached the registers
 44 ps later at SS (run r21). Leaf clusters of 64 sinks, against about 29 with
 the builder's own choice, and buffers at most 100 um apart cut the clock
@@ -1354,5 +1354,9 @@ hold buffers, every repair stage      400, 100 on the weight    project clock re
 mean clk_core insertion at SS         260 ps (release 1.2)      sign-off timing
 clock network power at full load, TT  3.5 mW (release 1.2)      hand-off power report
 standard-cell area                    10,415 um2, release       sign-off figures
-                                      1.2's (release 1.3)
+                                      1.2's (release 1.3)       less the spares
+spare cells' area share               1% to 3% (release 1.4)    project script
+row site to a free spare flop         30 um (release 1.4)       project script
+layout timer against sign-off, 100    10 ps (release 1.4)       project script
+worst setup endpoints at SS
 ====================================  ========================  ======================

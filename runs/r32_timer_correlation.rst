@@ -79,6 +79,40 @@ setup at SS, own extraction        flow's, own SPEF          22.3    8.8    PASS
 sign-off run of the build: 0.1 ps and PASS on r28's build with the settings,
 17.3 ps and FAIL (five endpoints over 10 ps) without them.
 
+What the setting changed in the repair was measured on release 1.4's
+netlist and spares, in three layouts: without the setting (A), with it from
+global placement on (B, release 1.4's layout, run r36), and with it from the
+tree stage on, on A's placement (C). Global placement is timing driven, so B
+differs from A in placement as well, and only A against C shows the setting
+alone. The figures are given in the following table. Power is the own power
+check's at TT on each layout's own simulation.
+
+=========================================  ==============  ==============  ==============
+Figure                                     A (no setting)  B (setting)     C (A's place)
+=========================================  ==============  ==============  ==============
+tree stage repair: buffers                 1,869           1,820           1,878
+tree stage repair: sized up, down          8,460, 5,700    9,549, 6,108    10,646, 7,160
+tree stage repair: flavour swaps           37,709          43,474          52,501
+global route stage: cells resized          3,443           none            947
+hold buffers, every stage                  201             211             176
+standard-cell area without spares          10,243.4 um2    10,279.8 um2    10,294.5 um2
+SLVT share                                 25.5%           26.1%           26.2%
+registers, full load                       7.295 mW        7.471 mW        7.403 mW
+combinational logic, full load             8.170 mW        8.209 mW        8.211 mW
+clock network, full load                   3.249 mW        3.383 mW        3.256 mW
+block, full load                           23.923 mW       24.271 mW       24.079 mW
+=========================================  ==============  ==============  ==============
+
+The setting did not save repair on this design. On the same placement (A
+against C) the tree stage's repair sized more cells up with it, and the
+area rose by 51 um2 and the full-load power by 0.16 mW, mostly in the
+registers, while hold repair took 25 buffers fewer. Why the repair spends
+more once the pessimism is gone was not traced. The global route stage found
+almost nothing left to repair with the setting (947 cells in C, none in B,
+against 3,443 in A). The release keeps the setting, since only with it do
+the layout tool's slacks, on which the repair and the stage balance rest,
+match sign-off's.
+
 3. Checks and open points
 =========================
 

@@ -1171,7 +1171,10 @@ The clusters stand on a checkerboard lattice of 26 um pitch over the core
 lattice point. A lattice point on a macro moves to the nearest row, and a
 point of the rows left farther than 26 um from every cluster gets a cluster
 of its own. Legalization moves the cells by up to about 1 um, and the 4 um
-between the lattice's 26 um and the 30 um limit cover it.
+between the lattice's 26 um and the 30 um limit cover it. Release 1.4 (run
+r36) holds 74 clusters, 71 of them on the lattice, with 2,220 cells and
+264.3 um2, 2.57% of the standard-cell area without the spares, and its
+farthest row site lies 27.0 um from a free spare flop.
 
 The 30 um limit sets what a change can reach. At SS, with the flow's wire
 estimate (32.3 ohm and 0.173 fF per um), a 30 um leg adds 5.2 fF and 2.5 ps

@@ -40,17 +40,27 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r27   68f99db  release bars, stopped   n/a        n/a        n/a       n/a       n/a    40,446
    r28   905e153  make signoff, clean     +22.6      0          +5.4      0         0      40,428
    r29   905e153  release bars of r28     +22.6      0          +5.4      0         0      40,428
+   r30   9c99719  spare plan 1, checks    +25.1      0          +5.4      0         n/a    40,650
+   r31   ea922ce  spare plan 2, GDS       n/a        n/a        n/a       0         n/a    40,691
+   r32   905e153  timers on r28's layout  +22.6      0          +5.4      n/a       n/a    40,428
+   r33   bee0db6  GDS, own power, trial   +26.0      0          +7.9      0         n/a    40,701
+   r34   bee0db6  make signoff, stopped   +26.0      0          +7.9      0         n/a    40,701
+   r35   3c910ab  make signoff, clean     +30.1      0          +7.9      0         0      40,732
+   r36   812f5b3  make signoff, clean     +30.1      0          +7.9      0         0      40,732
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.
 
-runs/signoff.csv holds the figures that the sign-off command wrote in r28
-for release 1.3 (``--record``). runs/r28_clones.txt, runs/r23_clones.txt,
-runs/r16_clones.txt, runs/r13_clones.txt and runs/r08_clones.txt list the
-register copies of the release 1.3 layout, the release 1.2 layout, the
-release 1.1 layout, the release 1.0 layout and the earlier copy stage, each
-copied from the layout's report. r11's figures are those of its second
-layout. r22's figures are those of its last layout, which r23 rebuilt byte
-for byte, and r25's those of release 1.3's first layout, which r26 rebuilt
-byte for byte. r27, the release bars of r26, was stopped after eight
-minutes, once r26's miss was found.
+runs/signoff.csv holds the figures that the sign-off command wrote in r36
+for release 1.4 (``--record``). runs/r36_clones.txt, runs/r28_clones.txt,
+runs/r23_clones.txt, runs/r16_clones.txt, runs/r13_clones.txt and
+runs/r08_clones.txt list the register copies of the release 1.4, 1.3, 1.2,
+1.1 and 1.0 layouts and of the earlier copy stage, each copied from the
+layout's report. r11's figures are those of its second layout. r22's figures
+are those of its last layout, which r23 rebuilt byte for byte, and r25's
+those of release 1.3's first layout, which r26 rebuilt byte for byte. r27,
+the release bars of r26, was stopped after eight minutes, once r26's miss
+was found. r33's and r34's layouts are the same, as are r35's and r36's, and
+their slack figures are those of the sign-off runs. r34 was stopped after 34
+minutes, once r33 had shown its clock power. r31's layout was judged only by
+the layout tool, the placed checks and the own spare check.

@@ -132,7 +132,8 @@ reference register there, where OpenROAD picked
 230.1 ps in the layout tool against 254.3 ps in OpenROAD. No register and no
 input port is affected. This difference stays open.
 
-The repair margins of ``flow/flow.mk`` were measured while the layout tool
-still carried the pessimism. The own checks read the constraints before the
+The repair margins of ``flow/flow.mk`` had been measured while the layout
+tool still carried the pessimism. They were measured again on release 1.4's
+layout (record r36) and left as they were. The own checks read the constraints before the
 SPEF and without the tree flag, so their port budgets differ from sign-off's.
 The 468 drivers that the SPEF leaves unannotated were not examined.

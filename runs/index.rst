@@ -47,6 +47,7 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r34   bee0db6  make signoff, stopped   +26.0      0          +7.9      0         n/a    40,701
    r35   3c910ab  make signoff, clean     +30.1      0          +7.9      0         0      40,732
    r36   812f5b3  make signoff, clean     +30.1      0          +7.9      0         0      40,732
+   r37   812f5b3  release bars of r36     +30.1      0          +7.9      0         0      40,732
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.

@@ -60,7 +60,14 @@ lines, and the target ended with exit status 0::
    spare_reserve: PASS
    PASS handoff views read back
 
-The release bars (r37) were not yet judged when this record was written.
+r37
+===
+
+The release bars ran on r36's build from 08:47 to 09:43 (56 minutes)::
+
+   PASS  faults       12 of 12 items passed, 226 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS douz_gme-routed: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Release 1.4 against release 1.3
 ================================

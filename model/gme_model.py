@@ -188,14 +188,14 @@ def field_address(index):
 # Coordinates and monomials
 # ============================================================================
 def block_position(index):
-    """Column, row and the exact coordinates x_i, y_i of a block."""
+    """Column, row and the exact coordinates x_i (units 2^-7), y_i (2^-8)."""
     column = index % COLUMNS
     row = index // COLUMNS
-    return column, row, 2 * column - 119, 2 * row - 67
+    return column, row, 2 * column - 119, 4 * row - 133
 
 
 def targets(x_i, y_i, vector):
-    return 64 * x_i + vector.mvx, 64 * y_i + vector.mvy
+    return 64 * x_i + vector.mvx, 32 * y_i + vector.mvy
 
 
 def monomials(x_i, y_i, u_i, v_i):
@@ -207,27 +207,27 @@ def monomials(x_i, y_i, u_i, v_i):
     raw = (
         (1 << 24, 0),
         (x_i << 17, 0),
-        (y_i << 17, 0),
+        (y_i << 16, 0),
         (xx << 10, 0),
-        (xy << 10, 0),
-        (yy << 10, 0),
+        (xy << 9, 0),
+        (yy << 8, 0),
         (u_i << 11, 0),
         (x_i * u_i << 4, 0),
-        (y_i * u_i << 4, 0),
+        (y_i * u_i << 3, 0),
         (xx * u_i, 3),
-        (xy * u_i, 3),
-        (yy * u_i, 3),
+        (xy * u_i, 4),
+        (yy * u_i, 5),
         (v_i << 11, 0),
         (x_i * v_i << 4, 0),
-        (y_i * v_i << 4, 0),
+        (y_i * v_i << 3, 0),
         (xx * v_i, 3),
-        (xy * v_i, 3),
-        (yy * v_i, 3),
+        (xy * v_i, 4),
+        (yy * v_i, 5),
         (x_i * q, 9),
-        (y_i * q, 9),
+        (y_i * q, 10),
         (xx * q, 16),
-        (xy * q, 16),
-        (yy * q, 16),
+        (xy * q, 17),
+        (yy * q, 18),
     )
     return [sat(rnd(value, shift), MONOMIAL_WIDTH) for value, shift in raw]
 
@@ -238,10 +238,10 @@ def monomials(x_i, y_i, u_i, v_i):
 def project(params, x_i, y_i):
     """Narrowed numerators and denominator (nxq, nyq, dq), units 2^-20."""
     a, b, c, d, e, f, g, h = params
-    nx = a * x_i + b * y_i + 128 * c
-    ny = d * x_i + e * y_i + 128 * f
-    dn = g * x_i + h * y_i + (1 << 27)
-    return sat(rnd(nx, 7), 26), sat(rnd(ny, 7), 26), sat(rnd(dn, 7), 26)
+    nx = 2 * a * x_i + b * y_i + 256 * c
+    ny = 2 * d * x_i + e * y_i + 256 * f
+    dn = 2 * g * x_i + h * y_i + (1 << 28)
+    return sat(rnd(nx, 8), 26), sat(rnd(ny, 8), 26), sat(rnd(dn, 8), 26)
 
 
 def recip(dq):

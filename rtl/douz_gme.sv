@@ -289,7 +289,7 @@ module douz_gme #(
   logic [15:0]             target_x_p10;
   logic [14:0]             target_y_p10;
   logic [7:0]              coord_x_p12;
-  logic [7:0]              coord_y_p12;
+  logic [8:0]              coord_y_p12;
   logic [15:0]             target_x_p12;
   logic [14:0]             target_y_p12;
   logic [23:0][29:0]       monomial_p14;

@@ -7,7 +7,7 @@ module gme_monomial (
 
   // Coordinates and targets (p12)
   input  logic [7:0]        coord_x_p12,
-  input  logic [7:0]        coord_y_p12,
+  input  logic [8:0]        coord_y_p12,
   input  logic [15:0]       target_x_p12,
   input  logic [14:0]       target_y_p12,
 
@@ -29,7 +29,7 @@ module gme_monomial (
   // ==========================================================================
 
   logic signed [7:0]  coord_x;
-  logic signed [7:0]  coord_y;
+  logic signed [8:0]  coord_y;
   logic signed [15:0] target_x;
   logic signed [14:0] target_y;
 
@@ -39,16 +39,16 @@ module gme_monomial (
   assign target_y = target_y_p12;
 
   logic signed [7:0]  coord_x_p13;
-  logic signed [7:0]  coord_y_p13;
+  logic signed [8:0]  coord_y_p13;
   logic signed [15:0] target_x_p13;
   logic signed [14:0] target_y_p13;
   logic [13:0]        coord_xx_p13;
   logic signed [14:0] coord_xy_p13;
-  logic [12:0]        coord_yy_p13;
+  logic [14:0]        coord_yy_p13;
   logic [29:0]        target_qq_p13;
 
-  // x_i^2 <= 14161, |x_i y_i| <= 7973, y_i^2 <= 4489 and
-  // Q = u_i^2 + v_i^2 <= 24000^2 + 12480^2 < 2^30
+  // x_i^2 <= 14161, |x_i y_i| <= 16065, y_i^2 <= 18225 and
+  // Q = u_i^2 + v_i^2 <= 24000^2 + 12511^2 < 2^30
   always_ff @(posedge clk) begin
     coord_x_p13   <= coord_x;
     coord_y_p13   <= coord_y;
@@ -56,7 +56,7 @@ module gme_monomial (
     target_y_p13  <= target_y;
     coord_xx_p13  <= 14'(15'(coord_x) * 15'(coord_x));
     coord_xy_p13  <= 15'(coord_x) * 15'(coord_y);
-    coord_yy_p13  <= 13'(14'(coord_y) * 14'(coord_y));
+    coord_yy_p13  <= 15'(16'(coord_y) * 16'(coord_y));
     target_qq_p13 <= 30'(31'(target_x) * 31'(target_x) + 31'(target_y) * 31'(target_y));
   end
 
@@ -67,7 +67,7 @@ module gme_monomial (
   // Every monomial lies within +-2^28 for all coordinates and saturated
   // vectors, so the saturation at 30 bits is left out.
   logic signed [23:0] mono_xu;
-  logic signed [22:0] mono_yu;
+  logic signed [23:0] mono_yu;
   logic signed [22:0] mono_xv;
   logic signed [21:0] mono_yv;
   logic signed [33:0] mono_x2u;
@@ -80,33 +80,33 @@ module gme_monomial (
   logic signed [40:0] mono_yq;
   logic [43:0]        mono_x2q;
   logic signed [46:0] mono_xyq;
-  logic [41:0]        mono_y2q;
+  logic [43:0]        mono_y2q;
 
   assign mono_xu  = 24'(coord_x_p13) * 24'(target_x_p13);
-  assign mono_yu  = 23'(coord_y_p13) * 23'(target_x_p13);
+  assign mono_yu  = 24'(coord_y_p13) * 24'(target_x_p13);
   assign mono_xv  = 23'(coord_x_p13) * 23'(target_y_p13);
   assign mono_yv  = 22'(coord_y_p13) * 22'(target_y_p13);
   assign mono_x2u = 34'(signed'({1'b0, coord_xx_p13})) * 34'(target_x_p13) + 34'sd4;
-  assign mono_xyu = 34'(coord_xy_p13) * 34'(target_x_p13) + 34'sd4;
-  assign mono_y2u = 34'(signed'({1'b0, coord_yy_p13})) * 34'(target_x_p13) + 34'sd4;
+  assign mono_xyu = 34'(coord_xy_p13) * 34'(target_x_p13) + 34'sd8;
+  assign mono_y2u = 34'(signed'({1'b0, coord_yy_p13})) * 34'(target_x_p13) + 34'sd16;
   assign mono_x2v = 34'(signed'({1'b0, coord_xx_p13})) * 34'(target_y_p13) + 34'sd4;
-  assign mono_xyv = 34'(coord_xy_p13) * 34'(target_y_p13) + 34'sd4;
-  assign mono_y2v = 34'(signed'({1'b0, coord_yy_p13})) * 34'(target_y_p13) + 34'sd4;
+  assign mono_xyv = 34'(coord_xy_p13) * 34'(target_y_p13) + 34'sd8;
+  assign mono_y2v = 34'(signed'({1'b0, coord_yy_p13})) * 34'(target_y_p13) + 34'sd16;
   assign mono_xq  = 41'(coord_x_p13) * 41'(signed'({1'b0, target_qq_p13})) + 41'sd256;
-  assign mono_yq  = 41'(coord_y_p13) * 41'(signed'({1'b0, target_qq_p13})) + 41'sd256;
+  assign mono_yq  = 41'(coord_y_p13) * 41'(signed'({1'b0, target_qq_p13})) + 41'sd512;
   assign mono_x2q = 44'(coord_xx_p13) * 44'(target_qq_p13) + 44'd32768;
-  assign mono_xyq = 47'(coord_xy_p13) * 47'(signed'({1'b0, target_qq_p13})) + 47'sd32768;
-  assign mono_y2q = 42'(coord_yy_p13) * 42'(target_qq_p13) + 42'd32768;
+  assign mono_xyq = 47'(coord_xy_p13) * 47'(signed'({1'b0, target_qq_p13})) + 47'sd65536;
+  assign mono_y2q = 44'(coord_yy_p13) * 44'(target_qq_p13) + 44'd131072;
 
   logic signed [7:0]  coord_x_p14;
-  logic signed [7:0]  coord_y_p14;
+  logic signed [8:0]  coord_y_p14;
   logic [13:0]        coord_xx_p14;
   logic signed [14:0] coord_xy_p14;
-  logic [12:0]        coord_yy_p14;
+  logic [14:0]        coord_yy_p14;
   logic signed [15:0] target_x_p14;
   logic signed [14:0] target_y_p14;
   logic signed [23:0] mono_xu_p14;
-  logic signed [22:0] mono_yu_p14;
+  logic signed [23:0] mono_yu_p14;
   logic signed [22:0] mono_xv_p14;
   logic signed [21:0] mono_yv_p14;
   logic signed [26:0] mono_x2u_p14;
@@ -134,16 +134,16 @@ module gme_monomial (
     mono_xv_p14  <= mono_xv;
     mono_yv_p14  <= mono_yv;
     mono_x2u_p14 <= mono_x2u[29:3];
-    mono_xyu_p14 <= mono_xyu[28:3];
-    mono_y2u_p14 <= mono_y2u[27:3];
+    mono_xyu_p14 <= mono_xyu[29:4];
+    mono_y2u_p14 <= mono_y2u[29:5];
     mono_x2v_p14 <= mono_x2v[28:3];
-    mono_xyv_p14 <= mono_xyv[27:3];
-    mono_y2v_p14 <= mono_y2v[26:3];
+    mono_xyv_p14 <= mono_xyv[28:4];
+    mono_y2v_p14 <= mono_y2v[28:5];
     mono_xq_p14  <= mono_xq[37:9];
-    mono_yq_p14  <= mono_yq[36:9];
+    mono_yq_p14  <= mono_yq[37:10];
     mono_x2q_p14 <= mono_x2q[43:16];
-    mono_xyq_p14 <= mono_xyq[43:16];
-    mono_y2q_p14 <= mono_y2q[41:16];
+    mono_xyq_p14 <= mono_xyq[44:17];
+    mono_y2q_p14 <= mono_y2q[43:18];
   end
 
   // ==========================================================================
@@ -152,19 +152,19 @@ module gme_monomial (
 
   assign monomial_p14[0]  = MONO_ONE;
   assign monomial_p14[1]  = 30'(coord_x_p14) <<< 17;
-  assign monomial_p14[2]  = 30'(coord_y_p14) <<< 17;
+  assign monomial_p14[2]  = 30'(coord_y_p14) <<< 16;
   assign monomial_p14[3]  = 30'(coord_xx_p14) << 10;
-  assign monomial_p14[4]  = 30'(coord_xy_p14) <<< 10;
-  assign monomial_p14[5]  = 30'(coord_yy_p14) << 10;
+  assign monomial_p14[4]  = 30'(coord_xy_p14) <<< 9;
+  assign monomial_p14[5]  = 30'(coord_yy_p14) << 8;
   assign monomial_p14[6]  = 30'(target_x_p14) <<< 11;
   assign monomial_p14[7]  = 30'(mono_xu_p14) <<< 4;
-  assign monomial_p14[8]  = 30'(mono_yu_p14) <<< 4;
+  assign monomial_p14[8]  = 30'(mono_yu_p14) <<< 3;
   assign monomial_p14[9]  = 30'(mono_x2u_p14);
   assign monomial_p14[10] = 30'(mono_xyu_p14);
   assign monomial_p14[11] = 30'(mono_y2u_p14);
   assign monomial_p14[12] = 30'(target_y_p14) <<< 11;
   assign monomial_p14[13] = 30'(mono_xv_p14) <<< 4;
-  assign monomial_p14[14] = 30'(mono_yv_p14) <<< 4;
+  assign monomial_p14[14] = 30'(mono_yv_p14) <<< 3;
   assign monomial_p14[15] = 30'(mono_x2v_p14);
   assign monomial_p14[16] = 30'(mono_xyv_p14);
   assign monomial_p14[17] = 30'(mono_y2v_p14);

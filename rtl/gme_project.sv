@@ -38,7 +38,7 @@ module gme_project (
 
   // Coordinates and targets for the monomials (p12)
   output logic [7:0]  coord_x_p12,
-  output logic [7:0]  coord_y_p12,
+  output logic [8:0]  coord_y_p12,
   output logic [15:0] target_x_p12,
   output logic [14:0] target_y_p12
 );
@@ -51,9 +51,9 @@ module gme_project (
   localparam int STAGE_NUM = 9;
   localparam int STAGE_END = 12;
 
-  // 2^27 for the denominator's constant term, plus the rounding half of 2^7
-  localparam logic signed [31:0] DEN_BIAS = 32'sd134217792;
-  localparam logic signed [32:0] NUM_HALF = 33'sd64;
+  // 2^28 for the denominator's constant term, plus the rounding half of 2^8
+  localparam logic signed [32:0] DEN_BIAS = 33'sd268435584;
+  localparam logic signed [33:0] NUM_HALF = 34'sd128;
 
   // ==========================================================================
   // Decode and denominator (p01)
@@ -66,28 +66,28 @@ module gme_project (
   logic [6:0]         col_offset;
   logic [6:0]         row_offset;
   logic signed [7:0]  coord_x;
-  logic signed [7:0]  coord_y;
-  logic signed [31:0] den_raw;
+  logic signed [8:0]  coord_y;
+  logic signed [32:0] den_raw;
 
   assign mv_x       = rd_word_p00[14:0];
   assign mv_y       = rd_word_p00[28:15];
   assign texture    = rd_word_p00[36:29];
   assign block_type = rd_word_p00[38:37];
 
-  // x_i = 2 col - 119 = 2 (col - 60) + 1, and likewise for y_i with 34
+  // x_i = 2 col - 119 = 2 (col - 60) + 1 and y_i = 4 row - 133 = 4 (row - 34) + 3
   assign col_offset = rd_col_p00 - 7'd60;
   assign row_offset = rd_row_p00 - 7'd34;
   assign coord_x    = {col_offset, 1'b1};
-  assign coord_y    = {row_offset, 1'b1};
+  assign coord_y    = {row_offset, 2'b11};
 
-  // g x + h y + 2^27 stays within 32 bits, so the narrowed value never
+  // 2 g x_i + h y_i + 2^28 stays within 33 bits, so the narrowed value never
   // saturates at 26 bits and the saturation is left out.
-  assign den_raw = $signed(param_g) * coord_x + $signed(param_h) * coord_y + DEN_BIAS;
+  assign den_raw = 33'($signed(param_g) * coord_x) * 33'sd2 + $signed(param_h) * coord_y + DEN_BIAS;
 
   logic               valid_p01;
   logic               reject_p01;
   logic signed [7:0]  coord_x_p01;
-  logic signed [7:0]  coord_y_p01;
+  logic signed [8:0]  coord_y_p01;
   logic signed [15:0] target_x_p01;
   logic signed [14:0] target_y_p01;
 
@@ -106,8 +106,8 @@ module gme_project (
       coord_x_p01  <= coord_x;
       coord_y_p01  <= coord_y;
       target_x_p01 <= (16'(coord_x) <<< 6) + 16'(mv_x);
-      target_y_p01 <= (15'(coord_y) <<< 6) + 15'(mv_y);
-      den_p01      <= den_raw[31:7];
+      target_y_p01 <= (15'(coord_y) <<< 5) + 15'(mv_y);
+      den_p01      <= den_raw[32:8];
     end
   end
 
@@ -118,7 +118,7 @@ module gme_project (
   logic               valid_p02, valid_p03, valid_p04, valid_p05, valid_p06, valid_p07, valid_p08;
   logic               reject_p02, reject_p03, reject_p04, reject_p05, reject_p06, reject_p07, reject_p08;
   logic signed [7:0]  coord_x_p02, coord_x_p03, coord_x_p04, coord_x_p05, coord_x_p06, coord_x_p07, coord_x_p08;
-  logic signed [7:0]  coord_y_p02, coord_y_p03, coord_y_p04, coord_y_p05, coord_y_p06, coord_y_p07, coord_y_p08;
+  logic signed [8:0]  coord_y_p02, coord_y_p03, coord_y_p04, coord_y_p05, coord_y_p06, coord_y_p07, coord_y_p08;
   logic signed [15:0] target_x_p02, target_x_p03, target_x_p04, target_x_p05, target_x_p06, target_x_p07, target_x_p08;
   logic signed [14:0] target_y_p02, target_y_p03, target_y_p04, target_y_p05, target_y_p06, target_y_p07, target_y_p08;
 
@@ -186,23 +186,23 @@ module gme_project (
   // Numerators (p09)
   // ==========================================================================
 
-  logic signed [32:0] num_x_raw;
-  logic signed [32:0] num_y_raw;
+  logic signed [33:0] num_x_raw;
+  logic signed [33:0] num_y_raw;
 
-  // The rounded numerators lie within +-314 * 2^16, inside 26 bits, so they
-  // are not saturated.
-  assign num_x_raw = $signed(param_a) * coord_x_p08 + $signed(param_b) * coord_y_p08 + (33'(signed'(param_c)) <<< 7) + NUM_HALF;
-  assign num_y_raw = $signed(param_d) * coord_x_p08 + $signed(param_e) * coord_y_p08 + (33'(signed'(param_f)) <<< 7) + NUM_HALF;
+  // The rounded numerators lie within +-314.5 * 2^16, inside 26 bits, so
+  // they are not saturated.
+  assign num_x_raw = (34'($signed(param_a) * coord_x_p08) <<< 1) + $signed(param_b) * coord_y_p08 + (34'(signed'(param_c)) <<< 8) + NUM_HALF;
+  assign num_y_raw = (34'($signed(param_d) * coord_x_p08) <<< 1) + $signed(param_e) * coord_y_p08 + (34'(signed'(param_f)) <<< 8) + NUM_HALF;
 
   logic signed [7:0]  coord_x_p09, coord_x_p10, coord_x_p11;
-  logic signed [7:0]  coord_y_p09, coord_y_p10, coord_y_p11;
+  logic signed [8:0]  coord_y_p09, coord_y_p10, coord_y_p11;
   logic signed [15:0] target_x_p09, target_x_p11;
   logic signed [14:0] target_y_p09, target_y_p11;
 
   always_ff @(posedge clk) begin
     reject_p09   <= reject_p08;
-    num_x_p09    <= num_x_raw[32:7];
-    num_y_p09    <= num_y_raw[32:7];
+    num_x_p09    <= num_x_raw[33:8];
+    num_y_p09    <= num_y_raw[33:8];
     coord_x_p09  <= coord_x_p08;
     coord_y_p09  <= coord_y_p08;
     target_x_p09 <= target_x_p08;

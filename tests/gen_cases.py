@@ -33,7 +33,7 @@ def beat(mvx, mvy, texture, block_type, spare=0):
 
 def centre(index):
     _, _, x_i, y_i = gm.block_position(index)
-    return x_i / 128.0, y_i / 128.0
+    return x_i / 128.0, y_i / 256.0
 
 
 def motion(zoom, rotation_deg, pan_x_px, pan_y_px, g=0.0, h=0.0):

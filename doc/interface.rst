@@ -132,10 +132,17 @@ half is free, and after the beat that ends a discard, only if a half is free.
 After a core reset the writer takes half 0 first. Later it takes the free half,
 and if both are free, the one that it did not write last.
 
-Fields are fitted in their order of arrival. A half is freed when the final pass
-of its fit has read its last vector, when its fit stops early, or when its field
-is dropped. The stream may therefore carry a new field while a fit runs, and
-vec_tready stays low only while both halves are taken.
+Fields are fitted in their order of arrival. The half of a fitted field is freed
+before the fit's frame starts, so the stream can carry a new field while a fit
+runs, and vec_tready stays low only while both halves are taken. After the final
+pass, vec_tready can rise for the freed half after the clk_core edge that comes
+1,361 - (1,335 - S) edges before the first edge that samples res_tvalid high for
+the fit's frame (1,360 - (1,335 - S) at 12 lanes). S is the count of the final
+SOLVE as seen from the sequencer, given in the Douz-GME specification,
+section 4.3 (Cycle counts), and 1,335 when it succeeds. After a stop before the
+final pass, vec_tready can rise after the edge that follows the stop, which is
+four edges before the first edge that samples res_tvalid high for the fit's
+frame when that frame does not wait (C13).
 
 Result stream
 =============
@@ -192,25 +199,27 @@ Fits
 ====
 
 A fit samples the committed set (section 5.4) at its start and runs PASSES
-passes. A fit starts on the second clk_core edge after the edge that accepts
-its field's last beat, when no fit is running. Otherwise it starts when the
-running fit has finished, which is when that fit's frame starts. Pass 1 starts from the identity model (a = e = 1, all others 0), and each
-later pass starts from the model that the previous pass solved. Pass p uses the
-threshold THRESH[p-1]. A residual threshold of t pixels is THR = 4 t^2. The
-first threshold must cover the largest global motion expected, because a block
-whose residual against the identity reaches it gets no weight in pass 1.
+passes. A fit starts on the second clk_core edge after the edge that accepts its
+field's last beat, when no fit is running. Otherwise it starts when the running
+fit has finished, three clk_core edges before the first edge that samples
+res_tvalid high for that fit's frame. Pass 1 starts from the identity model
+(a = e = 1, all others 0), and each later pass starts from the model that the
+previous pass solved. Pass p uses the threshold THRESH[p-1]. A residual
+threshold of t pixels is THR = 4 t^2. The first threshold must cover the
+largest global motion expected, because a block whose residual against the
+identity reaches it gets no weight in pass 1.
 
 A pass stops the fit early when it counts fewer than 4 inliers (status 1) or
 when the solver meets a pivot below its floor (status 2). The arithmetic, the
 floors and the solver are specified bit for bit in the Douz-GME specification,
 section 2 (Arithmetic) and section 4 (Solver).
 
-A six-pass fit finishes within 168,729 clk_core cycles (150 us), counted from the
-acceptance of its field's last beat to the acceptance of its frame's last beat,
-when the previous fit has finished and res_tready is held high. At 8 lanes a
-pass takes 25,858 cycles and a six-pass fit 156,182 cycles (17,698 and 107,222
-at 12 lanes). The number of cycles of each pass and solve does not depend on the
-data.
+A six-pass fit finishes within 168,729 clk_core cycles (150 us), counted from
+the acceptance of its field's last beat to the acceptance of its frame's last
+beat, when the previous fit has finished and res_tready is held high. At 8 lanes
+a pass takes L = 25,858 cycles and a six-pass fit 156,182 cycles (L = 17,698 and
+107,222 at 12 lanes). The number of cycles of each pass and solve does not
+depend on the data.
 
 Registers
 =========
@@ -228,9 +237,11 @@ it. A write therefore takes at least 3 clk_cfg cycles from the valids to the
 response. Reads work alike. cfg_arready is asserted for one cycle, in the cycle
 after an edge that samples cfg_arvalid high while no read response is pending.
 The data is the register's value before the accepting edge, and cfg_rvalid is
-asserted on that edge and stays high until cfg_rready takes it. An address
-whose bits 1:0 are not 0 is unmapped. The effect and response of each access
-are given in the following table (OKAY is 2'b00, SLVERR is 2'b10).
+asserted on that edge and stays high until cfg_rready takes it. A response
+counts as pending up to and including the edge at which cfg_bready (cfg_rready)
+takes it. An address whose bits 1:0 are not 0 is unmapped. The effect and
+response of each access are given in the following table (OKAY is 2'b00, SLVERR
+is 2'b10).
 
 =======  ==================  ==============================================  ========
 Access   Target              Effect                                          Response
@@ -323,9 +334,20 @@ Bit   Name          Kind     Set when
 10    HALF1_USED    live     half 1 likewise
 ====  ============  =======  ============================================================
 
-The events of the core reach STATUS within one clk_cfg cycle. Each event is
-recorded once. FIT_DONE and FIT_FAIL are raised when the fit's frame starts,
-which comes late when res_tready holds the previous frame back.
+Each event is recorded once. FIELD_SHORT and FIELD_LONG are set on the first
+clk_cfg edge that comes two or more clk_core edges after the edge that accepts
+the beat that drops the field. FIT_DONE and FIT_FAIL are set, and MODEL,
+LAST_CAUSE and FIT_COUNT are copied, on the last clk_cfg edge before the first
+clk_core edge that samples res_tvalid high for the fit's frame. That frame
+comes late when res_tready holds the previous frame back (C13).
+
+A read returns the live bits as they stand after the clk_core edge before the
+edge that accepts the read. FIT_BUSY is set on the fit's start edge (section 4) and cleared
+on the fourth clk_core edge before the first edge that samples res_tvalid high
+for the fit's frame. HALFx_USED is set on the edge after the one that accepts a
+field's first beat, and never for a field that ends on its first beat. It is
+cleared on the edge after the one that accepts the beat that drops a field, or
+on the edge after which vec_tready can rise for the freed half (section 2.3).
 
 Shadow and committed sets
 -------------------------
@@ -348,11 +370,11 @@ Fit results
 -----------
 
 MODEL, LAST_CAUSE and FIT_COUNT are copied from the core on the clk_cfg edge
-at which STATUS.FIT_DONE is set, so a read that sees FIT_DONE sees that fit's
-results. Like FIT_DONE they are set when the fit's frame starts. MODEL holds the parameters sent in the fit's frame. FIT_COUNT counts the
-fits that have ended since the core reset, modulo 2^16, so after the fit with
-sequence number s it reads s + 1. The fields of LAST_CAUSE are given in the
-following table.
+at which STATUS.FIT_DONE is set (section 5.3), so a read that sees FIT_DONE sees
+that fit's results. MODEL holds the parameters sent in the fit's frame.
+FIT_COUNT counts the fits that have ended since the core reset, modulo 2^16, so
+after the fit with sequence number s it reads s + 1. The fields of LAST_CAUSE
+are given in the following table.
 
 ======  ========  ==================================================
 Bits    Field     Content
@@ -393,10 +415,11 @@ domain (vec_tready and res_tvalid, or cfg_awready, cfg_wready, cfg_bvalid,
 cfg_arready and cfg_rvalid) are low, so no port accepts a transfer while the
 logic behind it is in reset. They change only at clock edges. On the third edge
 every register of the domain is reset, and on the fourth edge every register
-behind a root clock gate. The first transfer after a reset can complete on the
-edge after the release edge. A reset shorter than its minimum length leaves the
-state of the domain unspecified. In test_mode the internal reset follows the pin
-directly.
+behind a root clock gate. The first vector beat after a core reset can
+complete on the edge after the release edge, and the first AXI4-Lite transfer
+on the second clk_cfg edge after it. A reset shorter than its minimum length
+leaves the state of the domain unspecified. In test_mode the internal reset
+follows the pin directly.
 
 Reset of one domain
 -------------------
@@ -425,7 +448,11 @@ AXI4-Lite                     not affected                              ready an
 shadow set                    kept                                      defaults
 
 committed set                 kept, used by the next fit                defaults, used by every fit that starts
-                                                                        after the reset
+                                                                        after the third edge of the reset. A fit
+                                                                        that starts up to and including that
+                                                                        edge takes the set committed before it,
+                                                                        including a COMMIT accepted on the
+                                                                        assertion edge (C17)
 
 IRQ_ENABLE                    kept                                      0
 
@@ -485,14 +512,21 @@ C10   COMMIT or shadow writes during a      The running fit is not affected.
 
 C11   A field arrives while a fit runs or   It is written into the free half if there is one, otherwise
       a frame is pending                    vec_tready stays low until a half is freed. Its fit starts
-                                            when the running fit's frame starts, in arrival order.
+                                            when the running fit has finished (section 4), in arrival
+                                            order.
 
-C12   A fit reaches its final pass while    The final pass starts after the previous frame's last beat
-      the previous frame is leaving         is accepted.
+C12   A fit reaches its final pass while    The final pass's RECIP runs at once. Its first vector read
+      the previous frame is leaving         waits until the previous frame's last beat is accepted, and
+                                            its frame's res_tvalid is first sampled high L - 16
+                                            clk_core edges after that edge (L is the pass length of
+                                            section 4), or 1,335 - S edges sooner when the final SOLVE
+                                            stops (S as in section 2.3).
 
-C13   A fit ends or stops early while the   Its frame follows after the previous frame's last beat, and
-      previous frame is leaving             its FIT_DONE and register copies with it. Frames never
-                                            interleave.
+C13   A fit stops early while the previous  Its frame follows after the previous frame's last beat, and
+      frame is leaving                      its FIT_DONE and register copies with it. res_tvalid is
+                                            first sampled high on the fifth clk_core edge after the
+                                            edge that accepts the previous frame's last beat. Frames
+                                            never interleave.
 
 C14   A fit ends during rst_cfg_n           The frame is sent. FIT_DONE, FIT_FAIL and the copies to
                                             MODEL, LAST_CAUSE and FIT_COUNT are lost.

@@ -457,13 +457,13 @@ clk_core edge after the edge that accepts the field's last beat, when no fit is
 running. The commit run of the testbench measures this edge.
 
 Pass p of P runs RECIP of THRESH[p-1], reads the field's 8,160 vectors in order
-one every K cycles, waits for the last accumulate and runs SOLVE. Before the
-final pass reads its first vector, the previous result frame must have left
-completely, because the final pass writes the weight RAM that the frame reads.
-The half is freed when the final pass has read its last vector, or when the fit
-stops early. After the last solve, or after an early stop, the fit waits until
-the previous frame has left, and then starts its own frame. Only then is the
-sequencer idle again, so the next fit can start. A fit that stops before its
+one every K cycles, waits for the last accumulate and runs SOLVE. The final pass
+writes the weight RAM that the previous result frame reads, so its vector read
+waits for that frame (the Douz-GME interface specification, section 7, case
+C12). The half is freed when the final pass has read its last vector, or when
+the fit stops early. After the last solve, or after an early stop, the fit waits
+until the previous frame has left, and then starts its own frame. Only then is
+the sequencer idle again, so the next fit can start. A fit that stops before its
 final pass sends an all-zero map.
 
 Throughput and latency
@@ -637,10 +637,10 @@ field during a fit                        A bank of the filling half and a bank 
                                           are open in the same cycles where a write and a read meet.
                                           Each gate stays closed between its own accesses.
 last weight read and a new fit            The reads of the result stream open the weight gate one
-                                          edge per map beat. The next fit's final pass starts only
-                                          after that frame has left (section 5.1), so its writes
-                                          never share a cycle with a read, and the gate opens for
-                                          each.
+                                          edge per map beat. The next fit's final pass reads its
+                                          first vector only after that frame has left (section 5.1),
+                                          so its writes never share a cycle with a read, and the
+                                          gate opens for each.
 core reset in mid-access                  The enable falls once the registers that drive it are
                                           reset: the writer's input register at edge 3 of the
                                           reset sequence, the read issue, weight map and result
@@ -898,11 +898,11 @@ Edge  Event
 4     first gated edge, every register behind a root gate is reset
 ====  =================================================================
 
-After the pin rises, the internal reset releases on the second edge that
-samples it high, and the first transfer at a port can complete on the following
-edge. The minimum reset length is 8 cycles of the domain's clock, 7.112 ns for
-rst_core_n and 14.224 ns for rst_cfg_n. It is derived from the following
-items.
+After the pin rises, the internal reset releases on the second edge that samples
+it high. The first transfer at each port after the release is given in the
+Douz-GME interface specification, section 6 (Resets). The minimum reset length
+is 8 cycles of the domain's clock, 7.112 ns for rst_core_n and 14.224 ns for
+rst_cfg_n. It is derived from the following items.
 
 =================================================  ======
 Item                                               Edges

@@ -118,11 +118,11 @@ the Bits column gives the width, which fixes the range.
 Quantity                  Symbol         Bits    Format                           Range or note
 ========================  =============  ======  ===============================  ======================================
 Block column, row         col, row       7, 7    unsigned                         0 to 119, 0 to 67
-Block centre              x_i, y_i       9, 8    signed, x = x_i / 2^7            -119 to 119, -67 to 67
+Block centre              x_i, y_i       8, 9    signed, units 2^-7 and 2^-8      -119 to 119, -133 to 135
 Stored motion             mvx, mvy       15, 14  signed quarter pel               saturated from 16 bits
-Measured target           u_i, v_i       16, 15  signed, u = u_i / 2^13           -24,000 to 23,999, -12,480 to 12,479
+Measured target           u_i, v_i       16, 15  signed, u = u_i / 2^13           -24,000 to 23,999, -12,448 to 12,511
 Model parameters          a to h         24      Q3.20
-Numerators, denominator   nx, ny, dn     exact   units 2^-27                      before narrowing
+Numerators, denominator   nx, ny, dn     exact   units 2^-28                      before narrowing
 Narrowed                  nxq, nyq, dq   26      Q5.20
 Reciprocal                r              23      unsigned, 20 fraction bits       at most 2^22
 Projection                px, py         24      Q3.20
@@ -134,7 +134,7 @@ Weight                    w              16      unsigned Q0.16                 
 Map byte                  mb             8       unsigned Q0.8                    0 to 255
 Monomial                  m              30      Q5.24
 Lane product              t              36      signed, units 2^-30
-Moment sum                S              48      Q18.30                           largest magnitude about 82,720
+Moment sum                S              48      Q18.30                           largest magnitude about 82,820
 ========================  =============  ======  ===============================  ======================================
 
 Per-vector computation
@@ -146,20 +146,24 @@ measured target are exact integers.
 
 ::
 
-   x_i = 2 col - 119                 y_i = 2 row - 67
-   u_i = 64 x_i + mvx                v_i = 64 y_i + mvy
+   x_i = 2 col - 119                 y_i = 4 row - 133
+   u_i = 64 x_i + mvx                v_i = 32 y_i + mvy
 
 The coordinates are normalised to the frame centre by 2,048 pixels, so one
-pixel is 2^-11, and x = x_i / 2^7 is the centre of the block in that unit. The
-model (a, b, c, d, e, f, g, h) maps (x, y) to ((a x + b y + c) / D, (d x + e y +
-f) / D) with D = g x + h y + 1. The numerators and the denominator are first
-formed exactly in units of 2^-27 and then narrowed to units of 2^-20.
+pixel is 2^-11. The centre of block (col, row) lies at pixel (32 col + 16,
+32 row + 16) of the 3840 x 2160 frame, whose centre is (1920, 1080), so
+x = x_i / 2^7 = (32 col + 16 - 1920) / 2048 and y = y_i / 2^8 =
+(32 row + 16 - 1080) / 2048. y needs the one more fraction bit because the
+frame's 2,160 lines are not a whole number of block rows. The model (a, b, c,
+d, e, f, g, h) maps (x, y) to ((a x + b y + c) / D, (d x + e y + f) / D) with
+D = g x + h y + 1. The numerators and the denominator are first formed exactly
+in units of 2^-28 and then narrowed to units of 2^-20.
 
 ::
 
-   nx  = a x_i + b y_i + 128 c          nxq = sat(rnd(nx, 7), 26)
-   ny  = d x_i + e y_i + 128 f          nyq = sat(rnd(ny, 7), 26)
-   dn  = g x_i + h y_i + 2^27           dq  = sat(rnd(dn, 7), 26)
+   nx  = 2 a x_i + b y_i + 256 c        nxq = sat(rnd(nx, 8), 26)
+   ny  = 2 d x_i + e y_i + 256 f        nyq = sat(rnd(ny, 8), 26)
+   dn  = 2 g x_i + h y_i + 2^28         dq  = sat(rnd(dn, 8), 26)
 
 A vector with dq below the denominator floor is rejected (section 2.6). For the
 others, the reciprocal, the projection, the residual and its squared norm are
@@ -209,27 +213,27 @@ Slot  Monomial  Value               Raw before rounding  Shift
 ====  ========  ==================  ===================  =====
 0     1         1                   2^24                 0
 1     x         x_i / 2^7           x_i 2^17             0
-2     y         y_i / 2^7           y_i 2^17             0
+2     y         y_i / 2^8           y_i 2^16             0
 3     x2        x_i^2 / 2^14        x_i^2 2^10           0
-4     xy        x_i y_i / 2^14      x_i y_i 2^10         0
-5     y2        y_i^2 / 2^14        y_i^2 2^10           0
+4     xy        x_i y_i / 2^15      x_i y_i 2^9          0
+5     y2        y_i^2 / 2^16        y_i^2 2^8            0
 6     u         u_i / 2^13          u_i 2^11             0
 7     xu        x_i u_i / 2^20      x_i u_i 2^4          0
-8     yu        y_i u_i / 2^20      y_i u_i 2^4          0
+8     yu        y_i u_i / 2^21      y_i u_i 2^3          0
 9     x2u       x_i^2 u_i / 2^27    x_i^2 u_i            3
-10    xyu       x_i y_i u_i / 2^27  x_i y_i u_i          3
-11    y2u       y_i^2 u_i / 2^27    y_i^2 u_i            3
+10    xyu       x_i y_i u_i / 2^28  x_i y_i u_i          4
+11    y2u       y_i^2 u_i / 2^29    y_i^2 u_i            5
 12    v         v_i / 2^13          v_i 2^11             0
 13    xv        x_i v_i / 2^20      x_i v_i 2^4          0
-14    yv        y_i v_i / 2^20      y_i v_i 2^4          0
+14    yv        y_i v_i / 2^21      y_i v_i 2^3          0
 15    x2v       x_i^2 v_i / 2^27    x_i^2 v_i            3
-16    xyv       x_i y_i v_i / 2^27  x_i y_i v_i          3
-17    y2v       y_i^2 v_i / 2^27    y_i^2 v_i            3
+16    xyv       x_i y_i v_i / 2^28  x_i y_i v_i          4
+17    y2v       y_i^2 v_i / 2^29    y_i^2 v_i            5
 18    xq        x_i Q / 2^33        x_i Q                9
-19    yq        y_i Q / 2^33        y_i Q                9
+19    yq        y_i Q / 2^34        y_i Q                10
 20    x2q       x_i^2 Q / 2^40      x_i^2 Q              16
-21    xyq       x_i y_i Q / 2^40    x_i y_i Q            16
-22    y2q       y_i^2 Q / 2^40      y_i^2 Q              16
+21    xyq       x_i y_i Q / 2^41    x_i y_i Q            17
+22    y2q       y_i^2 Q / 2^42      y_i^2 Q              18
 ====  ========  ==================  ===================  =====
 
 Slot 23 is unused and never accumulates. Each lane product is
@@ -239,9 +243,10 @@ pass.
 
 The binary point of the sums is fixed at 30 fraction bits, which leaves 18
 integer bits with the sign (Q18.30). The largest monomial is xq, whose
-magnitude is at most (119 / 128) x 10.90 = 10.14 at a corner block with both
-motion components saturated, and no monomial reaches 16. A weight is below one, so the magnitude of a sum is below
-8,160 x 10.14 = 82,720 in practice and below 8,160 x 16 = 130,560 < 2^17 in
+magnitude is at most (119 / 128) x 10.92 = 10.15 at a corner block with both
+motion components saturated (Q = u^2 + v^2 is at most 10.92 there), and no
+monomial reaches 16. A weight is below one, so the magnitude of a sum is below
+8,160 x 10.15 = 82,824 in practice and below 8,160 x 16 = 130,560 < 2^17 in
 any case. The 48-bit sum cannot overflow, so it needs no saturation. Each
 product is rounded once to 2^-30, so the rounding error of a sum is at most
 8,160 x 2^-31, about 2^-18.

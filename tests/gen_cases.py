@@ -32,8 +32,9 @@ def beat(mvx, mvy, texture, block_type, spare=0):
 
 
 def centre(index):
-    _, _, x_i, y_i = gm.block_position(index)
-    return x_i / 128.0, y_i / 256.0
+    """Block centre normalised to the frame centre, 2,048 pixels to one."""
+    column, row = index % gm.COLUMNS, index // gm.COLUMNS
+    return (32 * column + 16 - 1920) / 2048.0, (32 * row + 16 - 1080) / 2048.0
 
 
 def motion(zoom, rotation_deg, pan_x_px, pan_y_px, g=0.0, h=0.0):
@@ -175,7 +176,7 @@ def warp_field(seed, columns, slope):
     of the back-substitution operand, and the next pass projects far outside
     the frame, beyond the side opposite the inliers.
     """
-    x_line = (gm.block_position(columns[1])[2] + gm.block_position(columns[2])[2]) / 256.0
+    x_line = (centre(columns[1])[0] + centre(columns[2])[0]) / 2.0
     params = (1.0 + 2.0 * slope * x_line, 0.0, -slope * x_line * x_line,
               0.0, 1.0 + slope * x_line, 0.0, slope, 0.0)
     blocks = [(column, row) for row in range(gm.ROWS) for column in columns]
@@ -188,6 +189,16 @@ def f_warp():
 
 def f_warp2():
     return warp_field(910, range(113, 117), 9.0)
+
+
+def f_zoom():
+    """Zoom of 1.03 about the frame centre, every block an inlier."""
+    truth = motion(1.03, 0.0, 0.0, 0.0)
+    tdata = []
+    for index in range(gm.BLOCKS):
+        mvx, mvy = displacement(truth, *centre(index))
+        tdata.append(beat(round(mvx), round(mvy), 200, gm.TYPE_INTER))
+    return tdata, truth
 
 
 def gm_identity_real():
@@ -230,11 +241,17 @@ CONFIGS = {
               "1 pass, threshold 4096"),
     "c_alt": (config_writes(3, 32, (16384, 900, 100, 512, 256, 256)),
               "3 passes, thresholds 16384 900 100, TEX_MIN 32"),
+    "c_wide": (config_writes(6, 16, (65535, 2048, 1024, 512, 256, 256)),
+               "6 passes, THRESH[0] 65535, other thresholds and TEX_MIN at reset values"),
     "c_bad_zero": (config_writes(4, 16, (4096, 2048, 0, 512, 256, 256)),
                    "THRESH[2] = 0 within 4 passes, COMMIT refused (COMMIT_ERR)"),
     "c_bad_passes": (config_writes(7, 16, (4096, 2048, 1024, 512, 256, 256)),
                      "PASSES = 7, COMMIT refused (COMMIT_ERR)"),
 }
+
+
+# configurations fitted only with the listed fields
+PAIRED = {"c_wide": ("f_zoom",)}
 
 
 def committed_set(writes):
@@ -316,6 +333,7 @@ def main():
         "f_sat": (f_sat, "zero motion with mv at the 16-bit extremes, both saturations"),
         "f_warp": (f_warp, "four edge columns under steep perspective, solved model saturates"),
         "f_warp2": (f_warp2, "f_warp mirrored to the right edge, projection below the x range"),
+        "f_zoom": (f_zoom, "zoom of 1.03 about the frame centre, texture 200, every block inter"),
     }
     fields = {}
     truths = {}
@@ -352,6 +370,8 @@ def main():
     for field_name, tdata in fields.items():
         field = gm.field_from_tdata(tdata)
         for config_name, committed in valid_configs:
+            if field_name not in PAIRED.get(config_name, (field_name,)):
+                continue
             result = gm.fit(field, committed)
             stem = "%s__%s" % (field_name, config_name)
             write_beats(os.path.join(CASES, stem + ".res"), result.beats(),

@@ -5,6 +5,7 @@ import math
 import os
 import random
 import sys
+from fractions import Fraction
 
 import pytest
 
@@ -18,6 +19,10 @@ import gen_cases  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 ONE_PASS = gm.FitConfig(1, 16, (4096, 2048, 1024, 512, 256, 256))
+
+# units of x_i and y_i, fixed here because the model exports none
+X_UNIT = Fraction(1, 1 << 7)
+Y_UNIT = Fraction(1, 1 << 8)
 
 
 def still_field(texture=100):
@@ -162,6 +167,54 @@ def test_division_truncates_toward_zero(numerator, denominator, expected):
 
 
 # ============================================================================
+# Block coordinates
+# ============================================================================
+def frame_position(column, row):
+    """Block centre normalised to the frame centre, 2,048 pixels to one."""
+    return Fraction(32 * column + 16 - 1920, 2048), Fraction(32 * row + 16 - 1080, 2048)
+
+
+def test_block_centre_is_normalised_to_the_frame_centre():
+    for index in range(gm.BLOCKS):
+        column, row, x_i, y_i = gm.block_position(index)
+        assert (column, row) == (index % gm.COLUMNS, index // gm.COLUMNS)
+        assert (x_i * X_UNIT, y_i * Y_UNIT) == frame_position(column, row), (column, row)
+
+
+def test_target_is_the_centre_plus_the_motion():
+    rng = random.Random(5)
+    for index in range(gm.BLOCKS):
+        column, row, x_i, y_i = gm.block_position(index)
+        x, y = frame_position(column, row)
+        tdata = gen_cases.beat(rng.randint(-16384, 16383), rng.randint(-8192, 8191), 0, 0)
+        vector = gm.unpack_word(gm.store_word(tdata))
+        u_i, v_i = gm.targets(x_i, y_i, vector)
+        assert Fraction(u_i, 8192) == x + Fraction(vector.mvx, 8192), (column, row)
+        assert Fraction(v_i, 8192) == y + Fraction(vector.mvy, 8192), (column, row)
+
+
+def test_projection_rounds_the_exact_numerators():
+    rng = random.Random(6)
+    near_identity = [gm.ONE_Q20, 0, 0, 0, gm.ONE_Q20, 0, 0, 0]
+    parameter_sets = [gm.IDENTITY, (gm.ONE_Q20, 0, 12345, 0, gm.ONE_Q20, -6789, 0, 0)]
+    for _ in range(3):
+        parameter_sets.append(tuple(value + rng.randint(-60000, 60000) for value in near_identity))
+    for _ in range(2):
+        parameter_sets.append(tuple(rng.randint(-(1 << 23), (1 << 23) - 1) for _ in range(8)))
+
+    half = Fraction(1, 2)
+    for params in parameter_sets:
+        a, b, c, d, e, f, g, h = params
+        for index in range(0, gm.BLOCKS, 7):
+            column, row, x_i, y_i = gm.block_position(index)
+            x, y = frame_position(column, row)
+            expected = (gm.sat(math.floor(a * x + b * y + c + half), 26),
+                        gm.sat(math.floor(d * x + e * y + f + half), 26),
+                        gm.sat(math.floor(g * x + h * y + gm.ONE_Q20 + half), 26))
+            assert gm.project(params, x_i, y_i) == expected, (params, column, row)
+
+
+# ============================================================================
 # Per-vector datapath
 # ============================================================================
 def test_weight_edges():
@@ -212,17 +265,20 @@ def test_denominator_floor_is_inclusive():
 
 
 def test_monomials_match_exact_values():
-    for x_i, y_i, u_i, v_i in [(-119, -67, -24000, -12480), (119, 67, 23999, 12479),
-                               (1, -1, 64, -64), (-119, 67, 0, 8191)]:
+    # frame corners with the stored motion at its limits, u_i = 64 x_i + mvx, v_i = 32 y_i + mvy
+    for x_i, y_i, u_i, v_i in [(-119, -133, -24000, -12448), (119, 135, 23999, 12511),
+                               (119, -133, 23999, -12448), (-119, 135, -24000, 12511),
+                               (-119, 135, 0, 8191), (1, -1, 64, -32)]:
         values = gm.monomials(x_i, y_i, u_i, v_i)
-        x, y, u, v = x_i / 128, y_i / 128, u_i / 8192, v_i / 8192
+        x, y = x_i * X_UNIT, y_i * Y_UNIT
+        u, v = Fraction(u_i, 8192), Fraction(v_i, 8192)
         q = u * u + v * v
         exact = [1, x, y, x * x, x * y, y * y, u, x * u, y * u, x * x * u, x * y * u, y * y * u,
                  v, x * v, y * v, x * x * v, x * y * v, y * y * v,
                  x * q, y * q, x * x * q, x * y * q, y * y * q]
         assert len(values) == gm.SLOTS
-        for value, real in zip(values, exact):
-            assert abs(value - real * 2 ** 24) <= 0.5
+        for slot, (value, real) in enumerate(zip(values, exact)):
+            assert value == math.floor(real * 2 ** 24 + Fraction(1, 2)), gm.SLOT_NAMES[slot]
             assert -(1 << 29) <= value < 1 << 29
 
 
@@ -295,6 +351,40 @@ def test_failure_in_the_final_pass_keeps_the_map():
     result = gm.fit(gm.field_from_tdata(gen_cases.f_three()[0]), ONE_PASS)
     assert result.status == gm.STATUS_INLIERS and result.map_valid
     assert sum(1 for value in result.map_bytes if value) == 3
+
+
+def zoom_field():
+    """Zoom of 1.03 about the frame centre, one quarter-pel vector a block."""
+    tdata = []
+    for index in range(gm.BLOCKS):
+        column, row = index % gm.COLUMNS, index // gm.COLUMNS
+        # 0.03 of the offset in pixels is 0.12 of it in quarter pel
+        mvx = round(Fraction(3, 25) * (32 * column + 16 - 1920))
+        mvy = round(Fraction(3, 25) * (32 * row + 16 - 1080))
+        tdata.append(gen_cases.beat(mvx, mvy, 200, 0))
+    return gm.field_from_tdata(tdata)
+
+
+@pytest.mark.parametrize("lanes", [12, 8])
+def test_zoom_about_the_frame_centre_has_no_pan(lanes):
+    registers = gm.config_from_writes([(gm.ADDR_PASSES, 6), (gm.ADDR_THRESH, 65535),
+                                       (gm.ADDR_CTRL, 1)])
+    result = gm.fit(zoom_field(), registers.committed, lanes=lanes)
+    assert result.status == gm.STATUS_OK and result.passes_run == 6
+    assert [record.inliers for record in result.passes] == [gm.BLOCKS] * 6
+
+    # Rounding each vector to a quarter pel moves it by up to 64 units of
+    # 2^-20. Over the field this shifts the least-squares c by 0, f by about
+    # 1 and a and e by under 7 units, while an origin 8 pixels off the frame
+    # centre gives f = 0.03 x 8 / 2048, about 123 units.
+    a, b, c, d, e, f, g, h = result.params
+    zoom = round(1.03 * gm.ONE_Q20)
+    assert abs(c) <= 8 and abs(f) <= 8, (c, f)
+    assert abs(a - zoom) <= 12 and abs(e - zoom) <= 12, (a - zoom, e - zoom)
+
+
+def test_zoom_case_follows_the_frame_geometry():
+    assert gm.field_from_tdata(gen_cases.f_zoom()[0]) == zoom_field()
 
 
 # ============================================================================

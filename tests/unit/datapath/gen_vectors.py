@@ -46,13 +46,13 @@ def check_vector(col, row, word, params, tex_min, thr):
     tex = (word >> 29) & 0xFF
     kind = (word >> 37) & 0x3
     x = 2 * col - 119
-    y = 2 * row - 67
+    y = 4 * row - 133
     u = 64 * x + mvx
-    v = 64 * y + mvy
+    v = 32 * y + mvy
     a, b, c, d, e, f, g, h = params
-    nxq = clamp(rnd(a * x + b * y + 128 * c, 7), -(1 << 25), (1 << 25) - 1)
-    nyq = clamp(rnd(d * x + e * y + 128 * f, 7), -(1 << 25), (1 << 25) - 1)
-    dq = clamp(rnd(g * x + h * y + (1 << 27), 7), -(1 << 25), (1 << 25) - 1)
+    nxq = clamp(rnd(2 * a * x + b * y + 256 * c, 8), -(1 << 25), (1 << 25) - 1)
+    nyq = clamp(rnd(2 * d * x + e * y + 256 * f, 8), -(1 << 25), (1 << 25) - 1)
+    dq = clamp(rnd(2 * g * x + h * y + (1 << 28), 8), -(1 << 25), (1 << 25) - 1)
     weight = 0
     if kind == 0 and tex >= tex_min and dq >= (1 << 18):
         r = (1 << 40) // dq
@@ -65,10 +65,10 @@ def check_vector(col, row, word, params, tex_min, thr):
             ratio = min(rnd(s * ((1 << 32) // thr), 24), 65536)
             weight = min(rnd((65536 - ratio) ** 2, 16), 65535)
     q = u * u + v * v
-    terms = [(1, 24, 0), (x, 17, 0), (y, 17, 0), (x * x, 10, 0), (x * y, 10, 0), (y * y, 10, 0)]
+    terms = [(1, 24, 0), (x, 17, 0), (y, 16, 0), (x * x, 10, 0), (x * y, 9, 0), (y * y, 8, 0)]
     for t in (u, v):
-        terms += [(t, 11, 0), (x * t, 4, 0), (y * t, 4, 0), (x * x * t, 0, 3), (x * y * t, 0, 3), (y * y * t, 0, 3)]
-    terms += [(x * q, 0, 9), (y * q, 0, 9), (x * x * q, 0, 16), (x * y * q, 0, 16), (y * y * q, 0, 16)]
+        terms += [(t, 11, 0), (x * t, 4, 0), (y * t, 3, 0), (x * x * t, 0, 3), (x * y * t, 0, 4), (y * y * t, 0, 5)]
+    terms += [(x * q, 0, 9), (y * q, 0, 10), (x * x * q, 0, 16), (x * y * q, 0, 17), (y * y * q, 0, 18)]
     monos = [clamp(rnd(value << up, down), -(1 << 29), (1 << 29) - 1) for value, up, down in terms]
     return weight, monos
 
@@ -89,7 +89,7 @@ def random_vector(rng, params, tex_min, mv_scale):
     col = rng.randrange(120)
     row = rng.randrange(68)
     x = 2 * col - 119
-    y = 2 * row - 67
+    y = 4 * row - 133
     nxq, nyq, dq = model.project(params, x, y)
     pick = rng.random()
     if pick < 0.1:
@@ -100,7 +100,7 @@ def random_vector(rng, params, tex_min, mv_scale):
         px = model.sat(model.rnd(nxq * r, 20), 24)
         py = model.sat(model.rnd(nyq * r, 20), 24)
         mvx = clamp(round(px / 128) - 64 * x + int(rng.gauss(0, mv_scale)), -16384, 16383)
-        mvy = clamp(round(py / 128) - 64 * y + int(rng.gauss(0, mv_scale)), -8192, 8191)
+        mvy = clamp(round(py / 128) - 32 * y + int(rng.gauss(0, mv_scale)), -8192, 8191)
     else:
         mvx = clamp(int(rng.gauss(0, 40 * mv_scale)), -16384, 16383)
         mvy = clamp(int(rng.gauss(0, 40 * mv_scale)), -8192, 8191)

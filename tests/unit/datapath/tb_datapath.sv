@@ -50,7 +50,7 @@ module tb_datapath;
   logic [15:0]        target_x_p10;
   logic [14:0]        target_y_p10;
   logic [7:0]         coord_x_p12;
-  logic [7:0]         coord_y_p12;
+  logic [8:0]         coord_y_p12;
   logic [15:0]        target_x_p12;
   logic [14:0]        target_y_p12;
   logic [22:0]        recip_p09;

@@ -67,8 +67,9 @@ CYCLES_SOLVE = step_start(8) + back_cycles()
 # ============================================================================
 # Sums
 # ============================================================================
-def centre(x_i, y_i):
-    return x_i / 128.0, y_i / 128.0
+def centre(column, row):
+    """Block centre normalised to the frame centre, 2,048 pixels to one."""
+    return (32 * column + 16 - 1920) / 2048.0, (32 * row + 16 - 1080) / 2048.0
 
 
 def random_motion(rng, scale=1.0):
@@ -83,23 +84,23 @@ def random_motion(rng, scale=1.0):
             zoom * math.sin(angle), zoom * math.cos(angle), pan_y, g, h)
 
 
-def motion_vector(params, x_i, y_i):
+def motion_vector(params, column, row):
     a, b, c, d, e, f, g, h = params
-    x, y = centre(x_i, y_i)
+    x, y = centre(column, row)
     den = g * x + h * y + 1.0
     return ((a * x + b * y + c) / den - x) * 8192.0, ((d * x + e * y + f) / den - y) * 8192.0
 
 
 def weighted_sums(blocks):
-    """Sums of (weight, x_i, y_i, mvx, mvy) blocks, as the lanes form them."""
+    """Sums of (weight, column, row, mvx, mvy) blocks, as the lanes form them."""
     sums = [0] * gm.SLOTS
     inliers = 0
-    for weight, x_i, y_i, mvx, mvy in blocks:
+    for weight, column, row, mvx, mvy in blocks:
         if weight == 0:
             continue
         inliers += 1
-        u_i = 64 * x_i + gm.sat(mvx, 15)
-        v_i = 64 * y_i + gm.sat(mvy, 14)
+        _, _, x_i, y_i = gm.block_position(row * gm.COLUMNS + column)
+        u_i, v_i = gm.targets(x_i, y_i, gm.Vector(gm.sat(mvx, 15), gm.sat(mvy, 14), 0, 0))
         values = gm.monomials(x_i, y_i, u_i, v_i)
         for slot in range(gm.SLOTS):
             sums[slot] = gm.wrap(sums[slot] + gm.lane_product(weight, values[slot]), gm.SUM_WIDTH)
@@ -109,17 +110,17 @@ def weighted_sums(blocks):
 def all_blocks():
     for row in range(gm.ROWS):
         for column in range(gm.COLUMNS):
-            yield 2 * column - 119, 2 * row - 67
+            yield column, row
 
 
 def field_sums(rng, keep=1.0, outliers=0.1, noise=2.0, scale=1.0):
     """A field that follows a random model, with outliers and random weights."""
     params = random_motion(rng, scale)
     blocks = []
-    for x_i, y_i in all_blocks():
+    for column, row in all_blocks():
         if rng.random() > keep:
             continue
-        mvx, mvy = motion_vector(params, x_i, y_i)
+        mvx, mvy = motion_vector(params, column, row)
         mvx = round(mvx + rng.gauss(0.0, noise))
         mvy = round(mvy + rng.gauss(0.0, noise))
         weight = rng.randint(20000, 65535)
@@ -127,7 +128,7 @@ def field_sums(rng, keep=1.0, outliers=0.1, noise=2.0, scale=1.0):
             mvx += rng.randint(-3000, 3000)
             mvy += rng.randint(-3000, 3000)
             weight = rng.choice((0, rng.randint(1, 3000)))
-        blocks.append((weight, x_i, y_i, mvx, mvy))
+        blocks.append((weight, column, row, mvx, mvy))
     return weighted_sums(blocks)
 
 
@@ -135,8 +136,8 @@ def pass_field(rng):
     """Sums of one model pass over a synthetic field, Tukey weights included."""
     truth = random_motion(rng, 0.3)
     words = []
-    for x_i, y_i in all_blocks():
-        mvx, mvy = motion_vector(truth, x_i, y_i)
+    for column, row in all_blocks():
+        mvx, mvy = motion_vector(truth, column, row)
         mvx = round(mvx + rng.gauss(0.0, 1.5))
         mvy = round(mvy + rng.gauss(0.0, 1.5))
         block_type = gm.TYPE_INTER if rng.random() > 0.05 else gm.TYPE_INTRA
@@ -154,9 +155,8 @@ def point_sums(rng, points, weight=None):
     params = random_motion(rng)
     blocks = []
     for column, row in points:
-        x_i, y_i = 2 * column - 119, 2 * row - 67
-        mvx, mvy = motion_vector(params, x_i, y_i)
-        blocks.append((weight or rng.randint(1, 65535), x_i, y_i, round(mvx), round(mvy)))
+        mvx, mvy = motion_vector(params, column, row)
+        blocks.append((weight or rng.randint(1, 65535), column, row, round(mvx), round(mvy)))
     return weighted_sums(blocks)
 
 

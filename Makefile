@@ -36,7 +36,7 @@ include tools/tools.mk
 include scripts/signoff/signoff.mk
 include flow/handoff.mk
 
-.PHONY: synth check_placed equiv equiv_proof early vt ci gate_bench reset_bench signoff versions doc_image timer_compare
+.PHONY: synth check_placed equiv equiv_proof early vt ci gate_bench reset_bench smoke_bench signoff versions doc_image timer_compare
 
 synth: $(SYN_NETLIST)
 
@@ -70,6 +70,11 @@ gate_bench: $(OWN_DIR)/cells.v
 	else \
 	  echo "gate_bench: FAIL $(GATE_TEST), see $(BUILD)/gate_bench/run.log"; exit 1; \
 	fi
+
+# The block smoke bench: one field in the simulator and in Verilator, then
+# the zoom about the frame centre through a six-pass fit in the simulator.
+smoke_bench:
+	SIM="$(SIM) $(call SIM_THREADS,1)" OUT=$(BUILD)/smoke bash tests/unit/control/run.sh
 
 # The reset bench holds each reset pin's first synchroniser flop one edge
 # early or late at assertion and release, and checks every port's handshakes

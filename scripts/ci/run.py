@@ -24,6 +24,7 @@ STEPS = [
                   "-j", "8", "--out", "build/ci/function"], [], 1800),
     ("gate-bench", ["make", "gate_bench", "GATE_TEST=+test=ram_test_enable"], [], 600),
     ("reset-bench", ["make", "reset_bench"], [], 900),
+    ("smoke-bench", ["make", "smoke_bench"], [], 900),
     ("model", ["python3", "-m", "pytest", "-q", "tests/model"], [], 300),
     ("cases", ["sh", "-c", "python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases"], [], 300),
     ("synthesis", ["make", "synth"], [], 600),

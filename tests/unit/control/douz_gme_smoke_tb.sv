@@ -8,7 +8,7 @@ module douz_gme_smoke_tb;
 
   localparam int BEATS       = 8160;
   localparam int FRAME_BEATS = 1025;
-  localparam int TIMEOUT     = 60000;
+  localparam int PASS_CYCLES = 30000;
 
   // ==========================================================================
   // Clocks and ports
@@ -108,6 +108,25 @@ module douz_gme_smoke_tb;
   logic [64:0] expected    [FRAME_BEATS];
   logic [31:0] config_words [32];
   string       cases;
+  string       field_name;
+  string       config_name;
+  string       field_file;
+  string       result_file;
+  string       config_file;
+  string       case_files [3];
+  bit          missing = 1'b0;
+  int          passes;
+  int          timeout = 0;
+
+  function automatic bit readable(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
 
   initial begin
     for (int i = 0; i < 32; i++) begin
@@ -116,9 +135,45 @@ module douz_gme_smoke_tb;
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases";
     end
-    $readmemh({cases, "/f_pan.vec"}, field_beats);
-    $readmemh({cases, "/f_pan__c_one.res"}, expected);
-    $readmemh({cases, "/c_one.cfg"}, config_words);
+    if (!$value$plusargs("field=%s", field_name)) begin
+      field_name = "f_pan";
+    end
+    if (!$value$plusargs("config=%s", config_name)) begin
+      config_name = "c_one";
+    end
+    field_file  = {cases, "/", field_name, ".vec"};
+    result_file = {cases, "/", field_name, "__", config_name, ".res"};
+    config_file = {cases, "/", config_name, ".cfg"};
+
+    // A missing file would leave its array unknown, so stop here
+    case_files = '{field_file, result_file, config_file};
+    foreach (case_files[i]) begin
+      if (!readable(case_files[i])) begin
+        $display("missing case file %s", case_files[i]);
+        missing = 1'b1;
+      end
+    end
+    if (missing) begin
+      $display("SMOKE FAIL");
+      $finish;
+    end
+    $readmemh(field_file, field_beats);
+    $readmemh(result_file, expected);
+    $readmemh(config_file, config_words);
+
+    // Committed pass count, 4 from reset
+    passes = 4;
+    for (int i = 0; i < 32; i += 2) begin
+      if (config_words[i] == 32'h010) begin
+        passes = int'(config_words[i+1][2:0]);
+      end
+    end
+
+    // One pass and its solve take about 26,000 cycles at 8 lanes
+    if (!$value$plusargs("timeout=%d", timeout)) begin
+      timeout = PASS_CYCLES * (passes + 1);
+    end
+    $display("case %s with %s: PASSES %0d, time-out %0d cycles", field_name, config_name, passes, timeout);
   end
 
   // ==========================================================================
@@ -213,6 +268,20 @@ module douz_gme_smoke_tb;
   endtask
 
   // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  // The result wait has its own time-out. This one also ends a run whose
+  // register access or field transfer never completes.
+  initial begin
+    wait (timeout > 0);
+    repeat (4 * BEATS + 2000 + timeout) @(posedge clk_core);
+    $display("watchdog: run not finished after %0d cycles", cycle);
+    $display("SMOKE FAIL");
+    $finish;
+  end
+
+  // ==========================================================================
   // Test
   // ==========================================================================
 
@@ -231,15 +300,15 @@ module douz_gme_smoke_tb;
     rst_cfg_n  <= 1'b1;
     repeat (4) @(posedge clk_cfg);
 
-    // One pass, then commit
+    // Configuration, then commit
     for (int i = 0; i < 32; i += 2) begin
       if (config_words[i] != 32'hffff_ffff) begin
         cfg_write(config_words[i][11:0], config_words[i+1]);
       end
     end
     cfg_read(12'h050, value);
-    if (value != 32'd1) begin
-      $display("C_PASSES reads %0d, expected 1", value);
+    if (value != passes) begin
+      $display("C_PASSES reads %0d, expected %0d", value, passes);
       errors++;
     end
 
@@ -259,8 +328,12 @@ module douz_gme_smoke_tb;
 
     fork
       wait (beats_out >= FRAME_BEATS);
-      repeat (TIMEOUT) @(posedge clk_core);
+      repeat (timeout) @(posedge clk_core);
     join_any
+    if (beats_out < FRAME_BEATS) begin
+      $display("time-out: %0d result beats in %0d cycles after the field", beats_out, timeout);
+      errors++;
+    end
     repeat (8) @(posedge clk_cfg);
 
     // Every root gate is closed in idle

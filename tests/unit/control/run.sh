@@ -49,4 +49,15 @@ else
   status=1
 fi
 
+# Six-pass zoom about the frame centre, in the simulator only
+if $sim -F "$here/files.f" -v "$cells" --top douz_gme_smoke_tb +cases="$root/tests/cases" \
+     +field=f_zoom +config=c_wide > "$out/zoom.log" 2>&1 \
+   && grep -q '^result beats 1025, mismatches 0$' "$out/zoom.log" \
+   && grep -q '^SMOKE PASS' "$out/zoom.log"; then
+  echo "zoom: $(grep '^result beats' "$out/zoom.log")"
+else
+  echo "zoom: FAIL, $(grep '^result beats' "$out/zoom.log" || echo 'no result line') (see $out/zoom.log)"
+  status=1
+fi
+
 exit $status

@@ -82,12 +82,12 @@ R7   Register writes straddle the    medium    Shadow registers take effect    c
 
 R8   rst_core_n falls with a beat    medium    Every handshake output is       reset_core, reset_cfg and
      on the vector stream. The                 masked by a copy of its         reset_both: each reset in mid-
-     encoder counts the beat as                domain's internal reset, a      transfer on each port, and the
-     accepted at the next edge, at             second-stage flop beside the    first transfer on every port in
-     which the block resets and                port registers fed by the       the first cycle after release.
-     loses it.                                 same first flop as the          Reset bench: each first flop
-                                               logic's reset, so mask and      taking its pin one edge early or
-                                               reset change on one edge.       late, at assertion and release
+     encoder counts the beat as                domain's internal reset from    transfer on each port, and the
+     accepted at the next edge, at             a synchroniser beside the port  first transfer on every port in
+     which the block resets and                registers, and by the logic's   the first cycle after release.
+     loses it.                                 reset, since the two can take   Reset bench: each first flop
+                                               a pin change one edge apart.    taking its pin one edge early or
+                                                                               late, at assertion and release
 
 R9   Ten lanes at K = 3 give 30      medium    LANES takes only 8 or 12,       run r01 (runs/r01_sizing.rst):
      slots for 23 sums and the pass            whichever comes nearer 50,000   synthesis at 12 and 8 lanes

@@ -401,7 +401,9 @@ Each reset pin is sampled as data by two flops of its own clock, so the internal
 reset asserts and releases on clock edges. The timing and the minimum length of
 each reset are given in the following table. Edges are counted from the first
 rising edge that samples the pin at its new level. A pin that changes within a
-flop's setup and hold window can move that edge by one cycle.
+flop's setup and hold window can move that edge by one cycle. The logic's reset
+and the copy that masks the ports are sampled by two such synchronisers, which
+can take a change one edge apart.
 
 ==========  ========  ===================  ==============================  ==========================
 Reset       Clock     Minimum length       Asserted (masks low)            Released
@@ -410,10 +412,10 @@ rst_core_n  clk_core  8 cycles, 7.112 ns   2nd edge sampling the pin low   2nd e
 rst_cfg_n   clk_cfg   8 cycles, 14.224 ns  2nd edge sampling the pin low   2nd edge sampling it high
 ==========  ========  ===================  ==============================  ==========================
 
-From the assertion edge until the release edge, the handshake outputs of the
-domain (vec_tready and res_tvalid, or cfg_awready, cfg_wready, cfg_bvalid,
-cfg_arready and cfg_rvalid) are low, so no port accepts a transfer while the
-logic behind it is in reset. They change only at clock edges. On the third edge
+From the earlier assertion edge until the later release edge of the two, the
+handshake outputs of the domain (vec_tready and res_tvalid, or cfg_awready,
+cfg_wready, cfg_bvalid, cfg_arready and cfg_rvalid) are low, so no port
+accepts a transfer while the logic behind it is in reset. They change only at clock edges. On the third edge
 every register of the domain is reset, and on the fourth edge every register
 behind a root clock gate. The first vector beat after a core reset can
 complete on the edge after the release edge, and the first AXI4-Lite transfer

@@ -57,7 +57,7 @@ gme_cfg_regs     AXI4-Lite slave, register file, crossings from the core
 gme_field_ram    Wrapper of fakeram7_2048x39 and its clock gate
 gme_weight_ram   Wrapper of fakeram7_256x256 and its clock gate
 gme_clock_gate   Wrapper of the integrated clock-gating cell
-gme_reset_sync   Reset synchroniser with a port copy and test bypass
+gme_reset_sync   Two-flop reset synchroniser with test bypass
 ===============  ==========================================================================
 
 The lane count ``LANES`` sets the size of the block. The 23 sums need 23 of the
@@ -877,19 +877,21 @@ Resets
 ------
 
 Each domain has an active-low reset pin, rst_core_n and rst_cfg_n. The pin goes
-through ``gme_reset_sync``, whose flops have no asynchronous reset and sample
-the pin as data, so the internal reset both asserts and releases on clock edges
-and live logic never sees an unclocked change. One first flop samples the pin,
-and two second-stage flops take its output on the same edge. The first of these
-drives the internal reset (rst_core, rst_cfg, active high), a synchronous reset
-of every register of its domain, which also forces every root gate's enable
-register to 1, so that the registers behind a closed gate see their reset. The
-second is placed beside the port registers and drives the masks of the
-handshake outputs, so a mask asserts and releases on the edge on which the
-logic behind its port enters or leaves reset. A second flop sampling the pin
-could resolve a change one edge apart from the first. In test_mode both outputs
-follow the pin through a multiplexer, so the tester controls the reset
-directly. The synchroniser flops are the only registers without scan.
+through ``gme_reset_sync``, two flops with no asynchronous reset that sample the
+pin as data, so the internal reset both asserts and releases on clock edges and
+live logic never sees an unclocked change. The internal reset (rst_core,
+rst_cfg, active high) is a synchronous reset of every register of its domain.
+It also forces every root gate's enable register to 1, so that the registers
+behind a closed gate see their reset. A second synchroniser instance placed
+beside the port registers gives the copy that masks the handshake outputs. The
+two first flops can take a pin change one edge apart, so each handshake output
+is masked while either copy holds the reset. A port therefore closes on the
+earlier assertion edge and opens on the later release edge, and never accepts
+a transfer while the logic behind it is in reset. Each first flop feeds one
+flop only, because a first flop that fed two could leave them resolving a
+change differently. In test_mode the synchroniser's output follows the pin
+through a multiplexer, so the tester controls the reset directly. The
+synchroniser flops are the only registers without scan.
 
 The sequence that follows the falling edge of a reset pin is given in the
 following table, counted in edges of the domain's clock from the first edge that
@@ -969,7 +971,7 @@ most 4.0 mW in idle, with no RAM clock edge in the idle window, and at most
 24.93 mW at full load, the figure of release 1.1 (run r19). All power figures
 are taken at TT, the sign-off command's power corner, where leakage is about a
 seventh of that at SS. The ungated registers are the register file on clk_cfg
-(491 scan flops and 3 synchroniser flops) and the vector input
+(491 scan flops and 4 synchroniser flops) and the vector input
 register, sequencer, half states and crossing registers on clk_core
 (about 450, an estimate), against about 8,600 of the 9,063 clk_core scan flops
 behind the gates. SLVT cells, which leak most, are limited to 32% of all
@@ -1320,9 +1322,9 @@ Chains                 Clock     8 lanes (r03)    12 lanes (r02)
 1 to 15                clk_core  604 to 605       613 to 614
 =====================  ========  ===============  ===============
 
-The six reset synchroniser flops, three in each domain's ``gme_reset_sync``
-(the first flop and the second-stage flops for the logic and for the port
-masks), are the only unscanned registers. scan_en reaches the scan flops through a buffer tree that
+The eight reset synchroniser flops, two in each ``gme_reset_sync`` and two
+instances per domain (one for the logic and one beside the ports), are the only
+unscanned registers. scan_en reaches the scan flops through a buffer tree that
 the layout builds. The scan ports stand in the RTL with scan_out tied low until
 stitching. Every root and RAM clock gate is open while test_mode or scan_en is
 high, so every scan flop and every RAM is clocked at every shift edge.

@@ -61,21 +61,35 @@ module douz_gme #(
   logic rst_cfg;
   logic rst_cfg_port;
 
-  // The port copies sit beside the port registers, for the handshake masks
   gme_reset_sync u_rst_core (
     .clk       (clk_core),
     .rst_pin_n (rst_core_n),
     .test_mode (test_mode),
-    .rst       (rst_core),
-    .rst_port  (rst_core_port)
+    .rst       (rst_core)
+  );
+
+  // Copies beside the port registers for the handshake masks. The masks also
+  // take the logic's reset, because the two copies can resolve a pin change
+  // one edge apart.
+  gme_reset_sync u_rst_core_port (
+    .clk       (clk_core),
+    .rst_pin_n (rst_core_n),
+    .test_mode (test_mode),
+    .rst       (rst_core_port)
   );
 
   gme_reset_sync u_rst_cfg (
     .clk       (clk_cfg),
     .rst_pin_n (rst_cfg_n),
     .test_mode (test_mode),
-    .rst       (rst_cfg),
-    .rst_port  (rst_cfg_port)
+    .rst       (rst_cfg)
+  );
+
+  gme_reset_sync u_rst_cfg_port (
+    .clk       (clk_cfg),
+    .rst_pin_n (rst_cfg_n),
+    .test_mode (test_mode),
+    .rst       (rst_cfg_port)
   );
 
   // ==========================================================================

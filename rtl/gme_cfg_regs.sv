@@ -79,6 +79,7 @@ module gme_cfg_regs (
   logic         read_fire;
   logic         write_response;
   logic         read_response;
+  logic         port_open;
 
   logic [2:0]   passes;
   logic [7:0]   tex_min;
@@ -129,11 +130,12 @@ module gme_cfg_regs (
   // AXI4-Lite handshakes (clk_cfg)
   // ==========================================================================
 
-  assign cfg_awready = write_ready & ~rst_cfg_port;
-  assign cfg_wready  = write_ready & ~rst_cfg_port;
-  assign cfg_arready = read_ready & ~rst_cfg_port;
-  assign cfg_bvalid  = write_response & ~rst_cfg_port;
-  assign cfg_rvalid  = read_response & ~rst_cfg_port;
+  assign port_open   = ~rst_cfg_port & ~rst_cfg;
+  assign cfg_awready = write_ready & port_open;
+  assign cfg_wready  = write_ready & port_open;
+  assign cfg_arready = read_ready & port_open;
+  assign cfg_bvalid  = write_response & port_open;
+  assign cfg_rvalid  = read_response & port_open;
   assign write_fire  = cfg_awready & cfg_awvalid & cfg_wvalid;
   assign read_fire   = cfg_arready & cfg_arvalid;
 

@@ -150,7 +150,7 @@ module gme_res_out (
   // Skid buffer, head drives the port
   // ==========================================================================
 
-  assign res_tvalid = (fifo_count != 2'd0) & ~rst_port;
+  assign res_tvalid = (fifo_count != 2'd0) & ~rst_port & ~rst;
   assign res_tdata  = fifo_data[0];
   assign res_tlast  = fifo_last[0];
   assign pop        = res_tvalid & res_tready;

@@ -80,7 +80,7 @@ module gme_vec_in (
   assign in_ends     = in_last | (~discarding & last_index);
   assign close_ready = discarding ? half_free_any : ~(in_last & last_index) | half_free_other;
   assign ready_core  = in_valid ? (~in_ends | close_ready) : (in_field | discarding | half_free_any);
-  assign vec_tready  = ready_core & ~rst_port;
+  assign vec_tready  = ready_core & ~rst_port & ~rst;
   assign accept      = vec_tvalid & vec_tready;
 
   always_ff @(posedge clk) begin

@@ -118,7 +118,7 @@ reason = "the scan chains are stitched by location after global placement"
 scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
-reason = "each reset pin is sampled by one first flop of its domain, and the logic's reset and the port masks' copy both take that flop's output on the same edge"
+reason = "each reset pin is sampled by two two-flop synchronisers of its domain, one for the logic and one for the port masks; each handshake output is masked by both, so their order does not matter"
 
 [[crossing]]
 scheme = "other"

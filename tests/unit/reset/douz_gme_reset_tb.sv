@@ -14,6 +14,12 @@ module douz_gme_reset_tb;
   localparam int RUN_LIMIT    = 2000000;
   localparam int SHOWN        = 10;
 
+  // Latest edge after the logic's reset falls, counted from 1, on which a
+  // beat held valid is taken and a waiting AXI4-Lite access is answered.
+  // Each is one edge later than with both copies on time.
+  localparam int VECTOR_EDGES = 2;
+  localparam int ANSWER_EDGES = 4;
+
   localparam logic [11:0] ID         = 12'h000;
   localparam logic [11:0] CTRL       = 12'h004;
   localparam logic [11:0] STATUS     = 12'h008;
@@ -25,6 +31,7 @@ module douz_gme_reset_tb;
 
   typedef enum int {CORE, CFG} domain_t;
   typedef enum int {NONE, LATE, EARLY} hold_t;
+  typedef enum int {LOGIC, PORT} copy_t;
 
   // ==========================================================================
   // Clocks and ports
@@ -149,8 +156,10 @@ module douz_gme_reset_tb;
   int    cover_result  = 0;
   int    cover_write   = 0;
   int    cover_read    = 0;
-  int    first_edge    = 0;
-  bit    first_seen    = 1'b0;
+  int    beat_edge     = 0;
+  int    answer_edge   = 0;
+  int    write_waits   = 0;
+  int    read_waits    = 0;
   bit    stop_vectors  = 1'b0;
 
   task automatic problem(input string message);
@@ -182,6 +191,10 @@ module douz_gme_reset_tb;
   int   last_write_edge   = -100;
   int   last_read_edge    = -100;
   int   core_release_edge = 0;
+  int   cfg_release_edge  = 0;
+  bit   beat_waiting      = 1'b0;
+  bit   write_waiting     = 1'b0;
+  bit   read_waiting      = 1'b0;
 
   always @(posedge clk_core) begin
     core_edge <= core_edge + 1;
@@ -202,6 +215,7 @@ module douz_gme_reset_tb;
     end
     if ((dut.rst_core === 1'b0) && (core_reset_before !== 1'b0)) begin
       core_release_edge = core_edge;
+      beat_waiting      = (vec_tvalid === 1'b1);
     end
     core_reset_before <= dut.rst_core;
 
@@ -209,13 +223,22 @@ module douz_gme_reset_tb;
       if (dut.rst_core !== 1'b0) begin
         violation("vector", "rst_core");
       end
-      if (!first_seen) begin
-        first_edge = core_edge;
-        first_seen = 1'b1;
-      end
       last_vector_edge = core_edge;
       vec_beats++;
     end
+
+    // Port opening at the release
+    if (beat_waiting) begin
+      if (handshake(vec_tvalid, vec_tready)) begin
+        beat_edge    = core_edge - core_release_edge + 1;
+        beat_waiting = 1'b0;
+      end else if (core_edge - core_release_edge + 1 >= VECTOR_EDGES) begin
+        problem($sformatf("held beat not taken by edge %0d after rst_core fell", VECTOR_EDGES));
+        beat_edge    = -1;
+        beat_waiting = 1'b0;
+      end
+    end
+
     if (handshake(res_tvalid, res_tready)) begin
       if (dut.rst_core !== 1'b0) begin
         violation("result", "rst_core");
@@ -224,6 +247,21 @@ module douz_gme_reset_tb;
       res_beats++;
     end
   end
+
+  task automatic answer_check(input string access, input bit answered, inout bit waiting);
+    int edge_number;
+    edge_number = cfg_edge - cfg_release_edge + 1;
+    if (answered) begin
+      if (edge_number > answer_edge) begin
+        answer_edge = edge_number;
+      end
+      waiting = 1'b0;
+    end else if (edge_number >= ANSWER_EDGES) begin
+      problem($sformatf("%s waiting at the release not answered by edge %0d after rst_cfg fell", access,
+                        ANSWER_EDGES));
+      waiting = 1'b0;
+    end
+  endtask
 
   task automatic check_cfg(input string port);
     if (dut.rst_cfg !== 1'b0) begin
@@ -241,6 +279,13 @@ module douz_gme_reset_tb;
       if (cfg_edge - last_read_edge <= 2) begin
         cover_read++;
       end
+    end
+    if ((dut.rst_cfg === 1'b0) && (cfg_reset_before !== 1'b0)) begin
+      cfg_release_edge = cfg_edge;
+      write_waiting    = (cfg_awvalid === 1'b1) && (cfg_wvalid === 1'b1);
+      read_waiting     = (cfg_arvalid === 1'b1);
+      write_waits     += write_waiting;
+      read_waits      += read_waiting;
     end
     cfg_reset_before <= dut.rst_cfg;
 
@@ -264,6 +309,14 @@ module douz_gme_reset_tb;
       check_cfg("read data");
       last_read_edge = cfg_edge;
     end
+
+    // Answers to accesses that wait at the release
+    if (write_waiting) begin
+      answer_check("write", handshake(cfg_bvalid, cfg_bready), write_waiting);
+    end
+    if (read_waiting) begin
+      answer_check("read", handshake(cfg_rvalid, cfg_rready), read_waiting);
+    end
   end
 
   // ==========================================================================
@@ -281,30 +334,50 @@ module douz_gme_reset_tb;
     @(negedge clk_core);
   endtask
 
-  // A metastable first flop is modelled by forcing stage1 from the pin change
-  // to the middle of the next cycle, so exactly one edge sees the forced
-  // value. LATE holds the old value over that edge. EARLY sets the new value
-  // in mid-cycle, which stage2 takes on that edge as if stage1 had captured
-  // the pin one edge before. stage1 is 1 in reset.
-  task automatic pin_change(input domain_t domain, input logic level, input hold_t hold);
-    logic held;
-    held = (hold == LATE) ? level : ~level;
+  // A metastable first flop is modelled by forcing stage1 of one copy from
+  // the pin change to the middle of the next cycle, so exactly one edge sees
+  // the forced value. LATE holds the old value over that edge. EARLY sets the
+  // new value in mid-cycle, which stage2 takes on that edge as if stage1 had
+  // captured the pin one edge before. stage1 is 1 in reset.
+  logic held_level = 1'b0;
+
+  task automatic hold_first_flop(input domain_t domain, input copy_t copy);
+    case ({domain == CFG, copy == PORT})
+      2'b00:   force dut.u_rst_core.stage1 = held_level;
+      2'b01:   force dut.u_rst_core_port.stage1 = held_level;
+      2'b10:   force dut.u_rst_cfg.stage1 = held_level;
+      default: force dut.u_rst_cfg_port.stage1 = held_level;
+    endcase
+  endtask
+
+  task automatic free_first_flop(input domain_t domain, input copy_t copy);
+    case ({domain == CFG, copy == PORT})
+      2'b00:   release dut.u_rst_core.stage1;
+      2'b01:   release dut.u_rst_core_port.stage1;
+      2'b10:   release dut.u_rst_cfg.stage1;
+      default: release dut.u_rst_cfg_port.stage1;
+    endcase
+  endtask
+
+  task automatic pin_change(input domain_t domain, input logic level, input hold_t hold, input copy_t copy);
+    held_level = (hold == LATE) ? level : ~level;
     if (domain == CORE) begin
       rst_core_n = level;
-      if (hold != NONE) begin
-        if (held) force dut.u_rst_core.stage1 = 1'b1;
-        else      force dut.u_rst_core.stage1 = 1'b0;
-      end
-      core_step();
-      if (hold != NONE) release dut.u_rst_core.stage1;
     end else begin
       rst_cfg_n = level;
-      if (hold != NONE) begin
-        if (held) force dut.u_rst_cfg.stage1 = 1'b1;
-        else      force dut.u_rst_cfg.stage1 = 1'b0;
-      end
+    end
+    if (hold != NONE) begin
+      hold_first_flop(domain, copy);
+    end
+
+    if (domain == CORE) begin
+      core_step();
+    end else begin
       cfg_step();
-      if (hold != NONE) release dut.u_rst_cfg.stage1;
+    end
+
+    if (hold != NONE) begin
+      free_first_flop(domain, copy);
     end
   endtask
 
@@ -438,13 +511,17 @@ module douz_gme_reset_tb;
   // ==========================================================================
 
   task automatic begin_case(input string name);
-    case_name    = name;
-    violations   = 0;
-    problems     = 0;
-    cover_vector = 0;
-    cover_result = 0;
-    cover_write  = 0;
-    cover_read   = 0;
+    case_name     = name;
+    violations    = 0;
+    problems      = 0;
+    beat_edge     = 0;
+    answer_edge   = 0;
+    write_waits   = 0;
+    read_waits    = 0;
+    cover_vector  = 0;
+    cover_result  = 0;
+    cover_write   = 0;
+    cover_read    = 0;
   endtask
 
   task automatic end_case(input domain_t domain);
@@ -455,14 +532,24 @@ module douz_gme_reset_tb;
     if ((domain == CFG) && ((cover_write == 0) || (cover_read == 0))) begin
       problem($sformatf("no traffic at the cfg resets (write %0d, read %0d)", cover_write, cover_read));
     end
+    if ((domain == CORE) && (beat_edge == 0)) begin
+      problem("no beat held valid at the core release");
+    end
+    if ((domain == CFG) && ((write_waits == 0) || (read_waits == 0))) begin
+      problem($sformatf("no access waiting at the cfg releases (write %0d, read %0d)", write_waits,
+                        read_waits));
+    end
     if (domain == CORE) begin
-      traffic = $sformatf("vector %0d, result %0d", cover_vector, cover_result);
+      traffic = $sformatf("beat 0 on release edge %0d, vector %0d and result %0d at the assertion",
+                          beat_edge, cover_vector, cover_result);
     end else begin
-      traffic = $sformatf("write %0d, read %0d", cover_write, cover_read);
+      traffic = {$sformatf("write %0d and read %0d answered by release edge %0d, ", write_waits, read_waits,
+                           answer_edge),
+                 $sformatf("write %0d and read %0d at the assertion", cover_write, cover_read)};
     end
     total_cases++;
     if ((violations == 0) && (problems == 0)) begin
-      $display("PASS %s: traffic at the assertion (%s)", case_name, traffic);
+      $display("PASS %s: %s", case_name, traffic);
     end else begin
       failed_cases++;
       $display("FAIL %s: %0d handshakes in reset, %0d other errors", case_name, violations, problems);
@@ -471,14 +558,15 @@ module douz_gme_reset_tb;
 
   // One field from inside the core reset through its release, then a frame
   // and a second field cut by the core reset
-  task automatic core_case(input string name, input hold_t at_release, input hold_t at_assertion);
+  task automatic core_case(input string name, input copy_t copy, input hold_t at_release,
+                           input hold_t at_assertion);
     logic [31:0] value;
     int          waited;
     begin_case(name);
     reset_both();
 
     // One pass, so that a frame follows soon
-    pin_change(CFG, 1'b1, NONE);
+    pin_change(CFG, 1'b1, NONE, LOGIC);
     repeat (4) cfg_step();
     cfg_write(PASSES, 32'd1);
     cfg_write(CTRL, 32'd1);
@@ -490,15 +578,13 @@ module douz_gme_reset_tb;
     // Beat 0 waits inside the reset
     core_step();
     stop_vectors = 1'b0;
-    first_seen   = 1'b0;
     present(0);
     repeat (4) core_step();
     vec_beats = 0;
     fork
-      pin_change(CORE, 1'b1, at_release);
+      pin_change(CORE, 1'b1, at_release, copy);
       send_field();
     join
-    $display("%s: beat 0 accepted on edge %0d of the core release", case_name, first_edge - core_release_edge);
 
     // The field must complete with no event
     repeat (8) core_step();
@@ -527,7 +613,7 @@ module douz_gme_reset_tb;
           core_step();
           waited++;
         end
-        pin_change(CORE, 1'b0, at_assertion);
+        pin_change(CORE, 1'b0, at_assertion, copy);
         repeat (16) core_step();
         stop_vectors = 1'b1;
       end
@@ -537,15 +623,16 @@ module douz_gme_reset_tb;
 
   // Accesses from three cycles before to two after each release, and from four
   // before to one after each assertion
-  task automatic cfg_case(input string name, input hold_t at_release, input hold_t at_assertion);
+  task automatic cfg_case(input string name, input copy_t copy, input hold_t at_release,
+                          input hold_t at_assertion);
     begin_case(name);
     reset_both();
-    pin_change(CORE, 1'b1, NONE);
+    pin_change(CORE, 1'b1, NONE, LOGIC);
     for (int k = 0; k < PHASES; k++) begin
       fork
         begin
           repeat (4) cfg_step();
-          pin_change(CFG, 1'b1, at_release);
+          pin_change(CFG, 1'b1, at_release, copy);
         end
         begin
           repeat (1 + k) cfg_step();
@@ -556,7 +643,7 @@ module douz_gme_reset_tb;
       fork
         begin
           repeat (5) cfg_step();
-          pin_change(CFG, 1'b0, at_assertion);
+          pin_change(CFG, 1'b0, at_assertion, copy);
         end
         begin
           repeat (1 + k) cfg_step();
@@ -580,16 +667,26 @@ module douz_gme_reset_tb;
       $finish;
     end
 
-    core_case("no hold, core",        NONE,  NONE);
-    cfg_case("no hold, cfg",          NONE,  NONE);
-    core_case("core release late",    LATE,  NONE);
-    core_case("core release early",   EARLY, NONE);
-    core_case("core assertion late",  NONE,  LATE);
-    core_case("core assertion early", NONE,  EARLY);
-    cfg_case("cfg release late",      LATE,  NONE);
-    cfg_case("cfg release early",     EARLY, NONE);
-    cfg_case("cfg assertion late",    NONE,  LATE);
-    cfg_case("cfg assertion early",   NONE,  EARLY);
+    core_case("no hold, core",                   LOGIC, NONE,  NONE);
+    cfg_case("no hold, cfg",                     LOGIC, NONE,  NONE);
+
+    core_case("u_rst_core release late",         LOGIC, LATE,  NONE);
+    core_case("u_rst_core release early",        LOGIC, EARLY, NONE);
+    core_case("u_rst_core assertion late",       LOGIC, NONE,  LATE);
+    core_case("u_rst_core assertion early",      LOGIC, NONE,  EARLY);
+    core_case("u_rst_core_port release late",    PORT,  LATE,  NONE);
+    core_case("u_rst_core_port release early",   PORT,  EARLY, NONE);
+    core_case("u_rst_core_port assertion late",  PORT,  NONE,  LATE);
+    core_case("u_rst_core_port assertion early", PORT,  NONE,  EARLY);
+
+    cfg_case("u_rst_cfg release late",           LOGIC, LATE,  NONE);
+    cfg_case("u_rst_cfg release early",          LOGIC, EARLY, NONE);
+    cfg_case("u_rst_cfg assertion late",         LOGIC, NONE,  LATE);
+    cfg_case("u_rst_cfg assertion early",        LOGIC, NONE,  EARLY);
+    cfg_case("u_rst_cfg_port release late",      PORT,  LATE,  NONE);
+    cfg_case("u_rst_cfg_port release early",     PORT,  EARLY, NONE);
+    cfg_case("u_rst_cfg_port assertion late",    PORT,  NONE,  LATE);
+    cfg_case("u_rst_cfg_port assertion early",   PORT,  NONE,  EARLY);
 
     $display("cases %0d, failed %0d, clk_core cycles %0d", total_cases, failed_cases, core_edge);
     if (failed_cases == 0) begin

@@ -216,6 +216,12 @@ needs   = ["build/pnr/6_final.def", "build/pnr/reports/spare_inventory.txt"]
 # and its test mode run on a copy whose RAM gates have their test enable tied
 # low.
 [[fault]]
+name    = "reset_mask_port_only"
+patch   = "tests/signoff/faults/reset_mask_port_only.patch"
+command = "make reset_bench"
+says    = "reset bench: FAIL"
+
+[[fault]]
 name    = "ram_gate_stuck"
 patch   = "tests/signoff/faults/ram_gate_stuck.patch"
 command = "make gate_bench"

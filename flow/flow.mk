@@ -151,9 +151,12 @@ export RAM_GATE_DELAY         = 50
 export RAM_CLOCK_TOLERANCE    = 8
 export RAM_TAP_PS_PER_UM      = 0.1
 # Launching registers of RAM pins short of hold at the tree stage get a level
-# of their own above their leaves, until each pin has RAM_LAUNCH_HOLD (ps)
+# of their own above their leaves, until each pin has RAM_LAUNCH_HOLD (ps).
+# From the tree stage's estimate to global route's the weight RAM's pins lost
+# more than 5 ps of hold, under the 10 ps margin of the repair there, so a
+# target of 15 ps left 195 of them to hold repair (r40).
 export RAM_LAUNCH_BUFFER      = BUFx4_ASAP7_75t_SL
-export RAM_LAUNCH_HOLD        = 15
+export RAM_LAUNCH_HOLD        = 25
 export RAM_LAUNCH_LEVELS      = 4
 export CLOCK_GATES            = u_gate_pipe.u_icg u_gate_solver.u_icg u_gate_writer.u_icg \
                                 u_gate_result.u_icg

@@ -175,6 +175,9 @@ export HOLD_MARGIN            = 5
 export ROUTE_HOLD_MARGIN      = 10
 export VT_RECOVER_SLACK       = 100
 export VT_RECOVER_FLOOR       = 50
+export VT_SHARE_TARGET        = 28
+export VT_LVT_SLACK           = 40
+export VT_LVT_FLOOR           = 20
 export ECO_SETUP_MARGIN       = 1
 export ECO_HOLD_MARGIN        = 7
 

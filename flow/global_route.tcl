@@ -44,7 +44,10 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only
 # Setup repair swaps many cells to SLVT, also on paths that end with slack to
 # spare. SLVT cells whose every path keeps VT_RECOVER_SLACK (ps) go back to
 # their RVT twins, and any that then falls under VT_RECOVER_FLOOR is swapped
-# again, which holds the SLVT share under the specification's 32%.
+# again. Where the share is still over VT_SHARE_TARGET (%), the SLVT cells
+# with the most slack, at least VT_LVT_SLACK, go to LVT, which costs a path
+# less delay, as many as the target needs, and any that then falls under
+# VT_LVT_FLOOR is swapped again. The specification's limit is 32%.
 proc worst_cell_slack {inst} {
     set worst 1e9
     foreach iterm [$inst getITerms] {
@@ -60,35 +63,70 @@ proc worst_cell_slack {inst} {
 }
 
 # Clock tree cells keep their flavour, since the trees were balanced with it
-set clock_tree {}
+set ::clock_tree {}
 foreach name [clock_tree_cells] {
-    dict set clock_tree $name 1
+    dict set ::clock_tree $name 1
 }
 
-estimate_parasitics -global_routing
-set swapped {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $clock_tree [$inst getName]]} continue
-    set master [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_R twin]} continue
-    set slower [[ord::get_db] findMaster $twin]
-    if {$slower ne "NULL" && [worst_cell_slack $inst] >= $::env(VT_RECOVER_SLACK)} {
-        lappend swapped [list $inst $master]
+proc flavour_share {} {
+    set slvt 0
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
+        incr total
+        if {[string match *_ASAP7_75t_SL $master]} {
+            incr slvt
+        }
     }
+    list $slvt $total
 }
-foreach entry $swapped {
-    [lindex $entry 0] swapMaster [[ord::get_db] findMaster [regsub {_SL$} [lindex $entry 1] _R]]
-}
-estimate_parasitics -global_routing
-set restored 0
-foreach entry $swapped {
-    lassign $entry inst master
-    if {[worst_cell_slack $inst] < $::env(VT_RECOVER_FLOOR)} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        incr restored
+
+proc slvt_candidates {flavour slack} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::clock_tree [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_$flavour twin]} continue
+        set slower [[ord::get_db] findMaster $twin]
+        if {$slower eq "NULL"} continue
+        set worst [worst_cell_slack $inst]
+        if {$worst >= $slack} {
+            lappend candidates [list $inst $master $slower $worst]
+        }
     }
+    return $candidates
 }
-puts "global_route: [dict size $clock_tree] clock tree cells kept, [expr {[llength $swapped] - $restored}] SLVT cells swapped to RVT, $restored swapped back"
+
+proc swap_flavour {flavour swapped floor} {
+    foreach entry $swapped {
+        [lindex $entry 0] swapMaster [lindex $entry 2]
+    }
+    estimate_parasitics -global_routing
+    set restored 0
+    foreach entry $swapped {
+        lassign $entry inst master
+        if {[worst_cell_slack $inst] < $floor} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+        }
+    }
+    lassign [flavour_share] slvt total
+    puts [format "global_route: %d SLVT cells swapped to %sVT, %d swapped back, SLVT share %.1f%%" \
+              [expr {[llength $swapped] - $restored}] $flavour $restored [expr {100.0 * $slvt / $total}]]
+}
+
+puts "global_route: [dict size $::clock_tree] clock tree cells kept"
+estimate_parasitics -global_routing
+swap_flavour R [slvt_candidates R $::env(VT_RECOVER_SLACK)] $::env(VT_RECOVER_FLOOR)
+
+lassign [flavour_share] slvt total
+set excess [expr {int(ceil($slvt - $::env(VT_SHARE_TARGET) / 100.0 * $total))}]
+if {$excess > 0} {
+    set candidates [lsort -real -decreasing -index 3 [slvt_candidates L $::env(VT_LVT_SLACK)]]
+    swap_flavour L [lrange $candidates 0 [expr {$excess - 1}]] $::env(VT_LVT_FLOOR)
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/reports/4_1_congestion.rpt

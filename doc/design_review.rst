@@ -361,9 +361,11 @@ H2   A level delays every register   medium    Shared leaves keep their other  T
 H3   The 15 ps target and the        medium    The section marks the figures   Sign-off hold at FF on the
      claim of no RAM hold buffer               as the tree stage's estimate    trial's RAM pins against the
      rest on the tree stage's                  and gives the whole flow's      tree stage (r25); the margins
-     estimate: with a bare path of             count. The target stays 15 ps   stay those of the stages.
-     35 ps and need 52 to 56 ps,               over the 5 ps margin of the
-     two levels leave 7.5 ps.                  tree stage.
+     estimate: with a bare path of             count. The target is 25 ps,     stay those of the stages.
+     35 ps and need 52 to 56 ps,               15 ps over the 10 ps margin of  Global route's RAM pins and
+     two levels leave 7.5 ps.                  global route, since 15 ps left  the hold buffers by class on
+                                               195 weight RAM pins to hold     release 1.5 (r40, r42).
+                                               repair in r40.
 H4   The text called three           low       Reworded: steps of up to four,  Tree stage log of the trial
      iterations three levels of one            a delay of one to three         (r25); warning lines in the
      buffer each, said a level                 buffers, the load on the tree   script.
@@ -494,4 +496,58 @@ S10  The derivation took 30 um as    low       The derivation now starts from  S
      slew, miscounted a smaller                slew, gives the core size, the
      reach's cost and the table's              cost of half the reach and the
      area column.                              column as a row total.
+===  ==============================  ========  ==============================  ================================
+
+Review of the frame-centre coordinates and the reset masks
+==========================================================
+
+Release 1.5 moves the coordinate origin to the frame centre, with y in units
+of 2^-8, and masks each handshake output with both of its domain's reset
+synchroniser copies. The changed sections (Arithmetic and Resets of the
+specification, Resets of the interface specification) were reviewed against
+the requirements alone. The cases were the corner blocks with saturated
+motion and parameters at their extremes, every monomial's row, the sums'
+headroom, and each pin's assertion and release with either copy taking the
+change one edge early or late, at each of the three ports. The frame-centre
+formula (exact for every block), every width and range, the narrowed values,
+the headroom bound, the rounding and division against the thesis, the minimum
+reset length and the test-mode bypass were found right. The faults that were
+shown are listed in the following table.
+
+===  ==============================  ========  ==============================  ================================
+#    Failing case                    Severity  Fix                             Test or run
+===  ==============================  ========  ==============================  ================================
+V1   The plan masked only the        high      The Resets section states that  Reset bench: the beat held
+     outputs. With the port copy               the logic acts only on the      through release is taken once
+     releasing one edge after the              port's own handshake, formed    and the field completes with no
+     logic's, logic that formed its            from the masked outputs. The    status bit, for each copy one
+     accept from its own ready                 RTL forms every accept, write,  edge late or early. The
+     takes beat 0 twice                        read and pop from them.         AXI4-Lite accepts are formed
+     (FIELD_LONG), and a COMMIT can                                            from the masked readies in the
+     complete inside the logic                                                 RTL (gme_cfg_regs).
+     unseen.
+V2   The reset sequence's edges did  low       Edges count from the logic's    Reset bench, relative to the
+     not say which copy they count             synchroniser; the masks can     logic's reset.
+     from; with the port copy                  fall one edge earlier and rise
+     leading, the masks fall one               one edge later (both
+     edge before the reset.                    specifications).
+V3   The first-transfer sentence     low       The vector beat completes on    Reset bench: the held beat by
+     held for one skew only: with              the edge after the release      the second clk_core edge after
+     the port copy last, the vector            edge, or the second where the   rst_core falls, the AXI4-Lite
+     beat completes on the second              port's copy releases last; the  accesses by the fourth clk_cfg
+     edge after the logic's                    AXI4-Lite transfer on the       edge.
+     release.                                  second edge in both cases.
+V4   "Beside the port registers"     low       The wording is dropped. The     Sign-off slack and port budgets
+     cannot hold for clk_core,                 paths from both copies to the   on the routed layout (r42).
+     whose masks reach vec_tready              handshake outputs are timed by
+     on the west edge and                      the port budgets.
+     res_tvalid on the east, 311 um
+     apart.
+V5   The sums' rounding bound left   low       The bound counts both           No test; the arithmetic stays
+     out the monomials' rounding: a            roundings: 8,160 x (2^-25 +     bit exact.
+     uniform pan with x2u at a tie             2^-31), about 2^-12.
+     gives 2^-12, not 2^-18.
+V6   Q18.30 broke the table's own    low       Renamed Q17.30, 17 integer      Document only.
+     naming, in which m counts no              bits and the sign.
+     sign bit.
 ===  ==============================  ========  ==============================  ================================

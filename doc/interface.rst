@@ -400,10 +400,10 @@ Timing
 Each reset pin is sampled as data by two flops of its own clock, so the internal
 reset asserts and releases on clock edges. The timing and the minimum length of
 each reset are given in the following table. Edges are counted from the first
-rising edge that samples the pin at its new level. A pin that changes within a
-flop's setup and hold window can move that edge by one cycle. The logic's reset
-and the copy that masks the ports are sampled by two such synchronisers, which
-can take a change one edge apart.
+rising edge at which the logic's synchroniser samples the pin at its new level.
+A pin that changes within a flop's setup and hold window can move that edge by
+one cycle. The copy that masks the ports is sampled by a second synchroniser,
+which can take the change one edge apart from the logic's.
 
 ==========  ========  ===================  ==============================  ==========================
 Reset       Clock     Minimum length       Asserted (masks low)            Released
@@ -412,16 +412,20 @@ rst_core_n  clk_core  8 cycles, 7.112 ns   2nd edge sampling the pin low   2nd e
 rst_cfg_n   clk_cfg   8 cycles, 14.224 ns  2nd edge sampling the pin low   2nd edge sampling it high
 ==========  ========  ===================  ==============================  ==========================
 
-From the earlier assertion edge until the later release edge of the two, the
-handshake outputs of the domain (vec_tready and res_tvalid, or cfg_awready,
-cfg_wready, cfg_bvalid, cfg_arready and cfg_rvalid) are low, so no port
-accepts a transfer while the logic behind it is in reset. They change only at clock edges. On the third edge
-every register of the domain is reset, and on the fourth edge every register
-behind a root clock gate. The first vector beat after a core reset can
-complete on the edge after the release edge, and the first AXI4-Lite transfer
-on the second clk_cfg edge after it. A reset shorter than its minimum length
+The handshake outputs of the domain (vec_tready and res_tvalid, or cfg_awready,
+cfg_wready, cfg_bvalid, cfg_arready and cfg_rvalid) are low while either copy
+holds the reset: from the assertion edge, or one edge before it where the
+port's copy takes the pin first, until the release edge, or one edge after it
+where the port's copy takes the pin last. The logic acts only on transfers that
+complete at the ports, so no port accepts a transfer while the logic behind it
+is in reset. The outputs change only at clock edges. On the third edge every
+register of the domain is reset, and on the fourth edge every register behind
+a root clock gate. The first vector beat after a core reset can complete on
+the edge after the release edge, or on the second edge after it where the
+port's copy releases last, and the first AXI4-Lite transfer on the second
+clk_cfg edge after the release edge. A reset shorter than its minimum length
 leaves the state of the domain unspecified. In test_mode the internal reset
-follows the pin directly.
+and the masks follow the pin directly.
 
 Reset of one domain
 -------------------

@@ -134,7 +134,7 @@ Weight                    w              16      unsigned Q0.16                 
 Map byte                  mb             8       unsigned Q0.8                    0 to 255
 Monomial                  m              30      Q5.24
 Lane product              t              36      signed, units 2^-30
-Moment sum                S              48      Q18.30                           largest magnitude about 82,820
+Moment sum                S              48      Q17.30                           magnitude below 82,824
 ========================  =============  ======  ===============================  ======================================
 
 Per-vector computation
@@ -241,15 +241,16 @@ t = rnd(w m, 10) in units of 2^-30, and each sum S[k] is the plain two's
 complement sum of t over the vectors of the pass, cleared at the start of the
 pass.
 
-The binary point of the sums is fixed at 30 fraction bits, which leaves 18
-integer bits with the sign (Q18.30). The largest monomial is xq, whose
+The binary point of the sums is fixed at 30 fraction bits, which leaves 17
+integer bits and the sign (Q17.30). The largest monomial is xq, whose
 magnitude is at most (119 / 128) x 10.92 = 10.15 at a corner block with both
 motion components saturated (Q = u^2 + v^2 is at most 10.92 there), and no
 monomial reaches 16. A weight is below one, so the magnitude of a sum is below
 8,160 x 10.15 = 82,824 in practice and below 8,160 x 16 = 130,560 < 2^17 in
 any case. The 48-bit sum cannot overflow, so it needs no saturation. Each
-product is rounded once to 2^-30, so the rounding error of a sum is at most
-8,160 x 2^-31, about 2^-18.
+monomial is rounded once to 2^-24 and each product once to 2^-30, so a sum
+differs from the exact weighted moment by at most 8,160 x (2^-25 + 2^-31),
+about 2^-12. The arithmetic stays bit exact.
 
 Floors
 ------
@@ -366,7 +367,7 @@ sums, in the unknown order (a, b, c, d, e, f, g, h), with neg(v) = sat(-v, 48).
    h: -Sxyu   -Sy2u   -Syu   -Sxyv   -Sy2v   -Syv   Sxyq    Sy2q   | -Syq
 
 A minus sign stands for neg(). The sums are named after their monomials
-(section 2.5), so Sxx is slot 3 and Sxu is slot 7. All entries are 48-bit Q18.30.
+(section 2.5), so Sxx is slot 3 and Sxu is slot 7. All entries are 48-bit Q17.30.
 
 Forward elimination with partial pivoting runs for k = 0 to 7. The pivot row is
 the first row from k to 7 with the largest magnitude in column k, taken as a
@@ -785,7 +786,7 @@ stage's hold margin, and the 243 data pins took 489 hold buffers (run r25).
 
 From release 1.3 the tree stage plans each RAM against its launching
 registers, after the RAM branch is built. Where a RAM input pin has less
-than 15 ps of hold slack at the fast corner on the tree stage's estimate
+than 25 ps of hold slack at the fast corner on the tree stage's estimate
 (RAM_LAUNCH_HOLD), its launching registers are delayed by a BUFx4 SLVT
 buffer, and the step repeats until no pin is short, up to four times. A leaf
 that clocks launching registers alone is delayed whole, by a buffer at its
@@ -808,7 +809,13 @@ hold buffers of every stage fell from 709 to 241. On the release 1.3 layout
 (run r28) two steps added seven buffers: six pure leaves of the weight map's
 registers got one buffer above them, and the launching registers of three
 shared leaves one or two buffers of their own. No hold buffer went to a RAM
-pin there either.
+pin there either. The target lies 15 ps over the global route stage's hold
+margin of 10 ps. With a target of 15 ps the first release 1.5 layout (run
+r40) left the weight RAM's worst pin at 15.1 ps by the tree stage's estimate,
+global route found 178 RAM pins under its margin, and 195 of the weight RAM's
+data pins took 205 hold buffers. With 25 ps two steps added nine buffers above
+136 clock pins of the weight map's registers, and global route found no RAM
+pin under its margin (run r42).
 
 Hold checks fall into six classes, listed in the following table with the
 structure that meets each.
@@ -882,21 +889,26 @@ pin as data, so the internal reset both asserts and releases on clock edges and
 live logic never sees an unclocked change. The internal reset (rst_core,
 rst_cfg, active high) is a synchronous reset of every register of its domain.
 It also forces every root gate's enable register to 1, so that the registers
-behind a closed gate see their reset. A second synchroniser instance placed
-beside the port registers gives the copy that masks the handshake outputs. The
-two first flops can take a pin change one edge apart, so each handshake output
-is masked while either copy holds the reset. A port therefore closes on the
-earlier assertion edge and opens on the later release edge, and never accepts
-a transfer while the logic behind it is in reset. Each first flop feeds one
+behind a closed gate see their reset. A second synchroniser instance gives the
+copy that masks the handshake outputs. The two first flops can take a pin
+change one edge apart, so each handshake output is masked while either copy
+holds the reset. A port therefore closes on the earlier assertion edge and
+opens on the later release edge. At every port the logic acts only on the
+port's own handshake, formed from the masked outputs (vec_tvalid and
+vec_tready, res_tvalid and res_tready, and the AXI4-Lite valids and readies),
+so it never takes a transfer that the port did not make, and no port accepts a
+transfer while the logic behind it is in reset. Each first flop feeds one
 flop only, because a first flop that fed two could leave them resolving a
 change differently. In test_mode the synchroniser's output follows the pin
 through a multiplexer, so the tester controls the reset directly. The
 synchroniser flops are the only registers without scan.
 
 The sequence that follows the falling edge of a reset pin is given in the
-following table, counted in edges of the domain's clock from the first edge that
-samples the pin low. A pin that changes inside a flop's setup and hold window
-can move that first edge by one cycle.
+following table, counted in edges of the domain's clock from the first edge at
+which the logic's synchroniser samples the pin low. A pin that changes inside a
+flop's setup and hold window can move that first edge by one cycle. The masks
+can fall one edge before edge 2, where the port's copy takes the pin first, and
+rise one edge after the release, where it takes the pin last.
 
 ====  =================================================================
 Edge  Event
@@ -978,13 +990,21 @@ behind the gates. SLVT cells, which leak most, are limited to 32% of all
 cells, and LVT is unrestricted. The ratio is measured on the final netlist from
 the idle and full-load windows of the workload.
 
+Setup repair swaps cells to SLVT, and the global route stage gives back what
+the slack allows. An SLVT cell whose every path keeps 100 ps goes to its RVT
+twin, and then, while the share is over 28%, the SLVT cells with the most
+slack, at least 40 ps, go to their LVT twins. A swapped cell whose paths then
+fall under 50 ps (RVT) or 20 ps (LVT) is swapped back. The tree's cells keep
+their flavour.
+
 The full-load bound rests on synthesis as much as on the layout. With the RAM
 gates in its text, release 1.2's synthesis built its operators anew, and its
 layout drew 25.04 mW at full load, 0.11 mW over the bound, although its clock
 network drew 0.41 mW less than release 1.1's (run r25). From release 1.3
 synthesis builds every operator that is unchanged since release 1.1 as
 release 1.1's synthesis built it, from that run's record of its operator
-choices, and the RTL is unchanged.
+choices. In release 1.5, whose coordinate formats changed the projection's and
+the monomials' operators, 76 of its 96 operators follow that record.
 
 Floorplan
 =========
@@ -1287,7 +1307,9 @@ Interface    Clock     Period    Delay in, out   Left in block
 The minimum external delay is 0 in every case, so every port path must meet
 hold with the 8 ps hold uncertainty. The delays count from the mean clock
 arrival at the port registers. Every input is driven by a BUFx4_ASAP7_75t_L,
-and every output drives 4 fF. The ports without a budget from the
+and every output drives 4 fF. In the layout every switching port meets a buffer
+of its own, and the net between a port and its buffer is held from the
+repairs, which would otherwise remove the buffer. The ports without a budget from the
 specification's requirements are constrained as given in the following table.
 
 =====================  ==========================  ==========================  ============

@@ -25,7 +25,7 @@ Each RAM is clocked through a clock gate of its own, which passes only the
 edges that access the RAM (section RAM clock gates of the Douz-GME
 specification). The ports, outline, pins, macro placement, supplies and
 constraints are those of release 1.1. The measured figures in these notes are
-those of the final layout of release 1.3 (run r28) and of the hand-off
+those of the final layout of release 1.5 (run r42) and of the hand-off
 sessions of its views, at the slow (SS, 0.63 V, 100 C), typical (TT,
 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners.
 
@@ -138,41 +138,40 @@ The block has two clocks, clk_core at 0.889 ns (1.125 GHz) and clk_cfg at
 1.778 ns (562.5 MHz). They must come from one source, phase aligned, with
 clk_cfg rising on every second rising edge of clk_core, because every path
 between them is timed as synchronous and no crossing has a synchroniser. The
-insertion delays of the final layout of release 1.3 (run r28) are given in
+insertion delays of the final layout of release 1.5 (run r42) are given in
 the following table, from the clock pin to the registers' clock pins, early
-and late derates included, with release 1.2's means (run r23) beside them.
+and late derates included, with release 1.4's means (run r38, the layout of
+run r36) beside them.
 The mean is that of the sign-off timing sessions, with the clock pins driven
 as in section 7, and the least and greatest arrivals are from the project's
 clock report. The earliest clk_core sinks are the enable registers of the
 root clock gates. The port budgets count from the mean, so a top level that
-was balanced to release 1.2's block must be balanced again: clk_core now
-arrives 3.9 ps later at SS and 1.6 ps later at FF, and clk_cfg 2.8 ps later
-at SS and 0.7 ps later at FF.
+was balanced to release 1.4's block must be balanced again: clk_core now
+arrives 10.2 ps later at SS, 8.1 ps later at TT and 7.0 ps later at FF, and
+clk_cfg 16.6, 12.6 and 10.1 ps later.
 
 ======  ========  =====================  ===================  ===============
-Corner  Clock     Mean at registers      Least to greatest    Release 1.2
+Corner  Clock     Mean at registers      Least to greatest    Release 1.4
 ======  ========  =====================  ===================  ===============
-SS      clk_core  235.1 ps               77.6 to 274.9 ps     231.2 ps
-SS      clk_cfg   238.0 ps               215.9 to 256.0 ps    235.2 ps
-TT      clk_core  180.7 ps               60.7 to 211.2 ps     177.5 ps
-TT      clk_cfg   177.2 ps               161.0 to 190.5 ps    175.3 ps
-FF      clk_core  151.3 ps               51.3 to 176.5 ps     149.7 ps
-FF      clk_cfg   142.9 ps               129.9 to 153.6 ps    142.2 ps
+SS      clk_core  239.3 ps               97.4 to 294.3 ps     229.1 ps
+SS      clk_cfg   257.4 ps               232.4 to 277.0 ps    240.8 ps
+TT      clk_core  184.1 ps               75.1 to 224.9 ps     176.0 ps
+TT      clk_cfg   191.4 ps               174.2 to 206.3 ps    178.8 ps
+FF      clk_core  155.1 ps               63.2 to 187.5 ps     148.1 ps
+FF      clk_cfg   154.1 ps               141.3 to 167.8 ps    144.0 ps
 ======  ========  =====================  ===================  ===============
 
-The clock gates of the final layout of release 1.4 (run r35) are the cells in
-the following table. All are SLVT, the flavour that the trees were balanced
-with, and the repairs after the tree stage leave every tree cell as it was
-built. In release 1.3 the pipeline's root gate had been resized to
-ICGx6p67DC LVT (run r28).
+The clock gates of the final layout of release 1.5 (run r42) are the cells in
+the following table, as the tree builder sized them. The repairs after the
+tree stage leave every tree cell as it was built.
 
 =====================  ===========================  ==========================
 Gate                   Cell                         Clocks
 =====================  ===========================  ==========================
-u_gate_pipe.u_icg      ICGx8DC_ASAP7_75t_SL         pipeline, lanes, weight map
-u_gate_solver.u_icg    ICGx6p67DC_ASAP7_75t_SL      solver
-u_gate_writer.u_icg    ICGx8DC_ASAP7_75t_SL         field writer
-u_gate_result.u_icg    ICGx8DC_ASAP7_75t_SL         result stream
+u_gate_pipe.u_icg      ICGx2_ASAP7_75t_SL           pipeline, lanes, weight map
+u_gate_solver.u_icg    ICGx3_ASAP7_75t_SL           solver
+u_gate_writer.u_icg    ICGx8DC_ASAP7_75t_L          field writer
+u_gate_result.u_icg    ICGx3_ASAP7_75t_SL           result stream
 nine u_ram_gate.u_icg  ICGx8DC_ASAP7_75t_SL         one RAM each
 =====================  ===========================  ==========================
 
@@ -252,31 +251,32 @@ as the project's constraints at its corner. A file must be read with the parasit
 which the reference gets its arrival. The files propagate the clocks
 themselves.
 
-The references of the release 1.3 layout (run r28) are given in the following
+The references of the release 1.5 layout (run r42) are given in the following
 table, as each file's header lists them. The func and shift files of a corner
 have the same references. The register names change with the layout.
 
 ======  ========  ========  ========================================================  ========  ========
 Corner  Clock     Mean      Reference register                                        Early     Late
 ======  ========  ========  ========================================================  ========  ========
-SS      clk_core  233.6 ps  u_solver.u_matrix.entry[49][12]$_DFFE_PP_                 214.3 ps  252.9 ps
-SS      clk_cfg   237.1 ps  u_cfg_regs.model_copy[161]$_DFFE_PP_                      219.8 ps  254.4 ps
-TT      clk_core  179.4 ps  u_solver.u_matrix.entry[25][10]$_DFFE_PP_                 165.3 ps  193.5 ps
-TT      clk_cfg   176.3 ps  u_cfg_regs.model_copy[46]$_DFFE_PP_                       163.9 ps  188.6 ps
-FF      clk_core  150.1 ps  u_solver.u_matrix.entry[3][13]$_DFFE_PP_                  138.8 ps  161.3 ps
-FF      clk_cfg   142.0 ps  u_cfg_regs.c_thresh[80]$_DFFE_PP_                         132.2 ps  151.7 ps
+SS      clk_core  238.5 ps  u_solver.u_matrix.entry[31][46]$_DFFE_PP_                 219.1 ps  257.9 ps
+SS      clk_cfg   257.0 ps  u_cfg_regs.c_thresh[3]$_DFFE_PP_                          238.5 ps  275.6 ps
+TT      clk_core  183.2 ps  u_solver.u_divider.tail[4]$_DFFE_PP_                      169.5 ps  197.0 ps
+TT      clk_cfg   191.0 ps  u_cfg_regs.c_thresh[14]$_DFFE_PP_                         177.6 ps  204.4 ps
+FF      clk_core  154.1 ps  u_solver.u_matrix.entry[15][13]$_DFFE_PP_                 142.4 ps  165.9 ps
+FF      clk_cfg   153.6 ps  u_cfg_regs.thresh[5]$_DFFE_PP_                            143.2 ps  164.0 ps
 ======  ========  ========  ========================================================  ========  ========
 
 These means differ from those of section 5 by less than 2 ps, since the
 hand-off session and the sign-off sessions compute them apart. Against the
 clock edge at the block's clk_core pin, a vector stream input at SS may
-therefore arrive up to 356 + 252.9 = 608.9 ps late.
+therefore arrive up to 356 + 257.9 = 613.9 ps late.
 
 ``make handoff`` reads every file back in a fresh OpenROAD session that holds
 only the hand-off netlist, the kit's LEF and the Liberty of the file's corner.
 It fails on an error or on any message while the file is read, such as a port
 or pin that matches nothing or a command that the reader lacks. In runs r13
-(release 1.0), r15 (release 1.1), r23 (release 1.2) and r28 (release 1.3) all six files read cleanly. In a development run on the earlier layout of r09,
+(release 1.0), r15 (release 1.1), r23 (release 1.2), r28 (release 1.3), r36
+(release 1.4) and r42 (release 1.5) all six files read cleanly. In a development run on the earlier layout of r09,
 func_ss.sdc read with the SS parasitics gave the same worst setup and hold
 slack as constraints/func.sdc (17.52 ps and 25.04 ps), and the same setup and
 hold slack at vec_tvalid, cfg_awvalid, res_tready, vec_tready, res_tvalid and
@@ -310,36 +310,37 @@ clocks. The tree is traced from each gate's output through every cell whose
 outputs are all clocks. No RAM is clocked behind a root gate. Each RAM has a
 gate of its own, and the RAM power is reported apart.
 
-The figures of the release 1.3 layout (run r28) are given in the following
-table in mW, with those of release 1.2 (run r23) beside them. The own power
-check of the same run gave the same figures (``power: PASS idle 1.703 mW is
-9.1% of full load 18.749 mW``, ``power: PASS block load 23.958 mW``).
+The figures of the release 1.5 layout (run r42) are given in the following
+table in mW, with those of release 1.4 (run r38, the layout of run r36)
+beside them. The own power check of the same run gave the same figures
+(``power: PASS idle 1.805 mW is 9.4% of full load 19.130 mW``, ``power: PASS
+block load 24.339 mW``).
 
 ==========================  =========  =======  ==========  ==================
-Part                        Full load  Idle     Idle share  Release 1.2
+Part                        Full load  Idle     Idle share  Release 1.4
 ==========================  =========  =======  ==========  ==================
-Clock network                   3.226    0.735              3.500, 0.789
-Registers                       7.328    0.710              7.445, 0.712
-Combinational logic             8.194    0.258              8.889, 0.290
-Standard cells                 18.749    1.703  9.1%        19.834, 1.791
-Root-gated share                9.129    0.072  0.8%        9.463, 0.069
+Clock network                   3.169    0.789              3.383, 0.817
+Registers                       7.420    0.715              7.471, 0.716
+Combinational logic             8.542    0.301              8.209, 0.261
+Standard cells                 19.131    1.805  9.4%        19.062, 1.794
+Root-gated share                9.113    0.074  0.8%        9.343, 0.077
 RAMs (estimate)                 5.209    1.160  22.3%       5.209, 1.160
-Block (estimate)               23.958    2.863  12.0%       25.043, 2.951
+Block (estimate)               24.339    2.965  12.2%       24.271, 2.954
 ==========================  =========  =======  ==========  ==================
 
-Idle standard-cell power is 9.1% of full load, against the specification's
-limit of 15%, and the whole block draws 2.863 mW in idle, against the block's
-idle bound of 4.0 mW. At full load the block draws 23.958 mW, under its
-bound of 24.93 mW (release 1.1's figure) and 1.085 mW under release 1.2.
-Behind the four root gates sit 9,143 registers and 282 tree cells, 48.7% of
-the standard-cell power at full load. Their power falls to 0.072 mW in idle,
+Idle standard-cell power is 9.4% of full load, against the specification's
+limit of 15%, and the whole block draws 2.965 mW in idle, against the block's
+idle bound of 4.0 mW. At full load the block draws 24.339 mW, under its
+bound of 24.93 mW (release 1.1's figure) and 0.068 mW over release 1.4.
+Behind the four root gates sit 8,991 registers and 268 tree cells, 47.6% of
+the standard-cell power at full load. Their power falls to 0.074 mW in idle,
 and what remains is the ungated part of the clock tree with its registers,
 the RAM branch, and leakage.
 
 The RAM figures are estimates, because they rest on the RAMs' typical-only
 Liberty views. Both views give every RAM the same energy for each clock edge
 and the same leakage (0.129 mW). A RAM is clocked only at its accesses, and
-in the layout of release 1.3 the nine RAMs received 10,871 edges in the
+in the layout of release 1.5 the nine RAMs received 10,871 edges in the
 full-load window and none in idle, where they draw their leakage alone.
 Without the gates (release 1.0) the RAMs drew 28.4 mW in both windows
 (estimate). The clock branches that feed the nine
@@ -377,20 +378,21 @@ the clock tree or the scan chains. The spares' places, cells and nets are
 listed in douz_gme_spares.txt, the layout's inventory, which ``make
 handoff`` copies. For each spare flop it also gives the nearest leaf net of
 clk_core and of clk_cfg, with the distance and the root gates behind it. In
-release 1.4 (run r35), 84 of the 148 spare flops lie within 30 um of a
-clk_core leaf and 14 within 30 um of a clk_cfg leaf. The farthest, in the
-rows that hold no logic, lie up to 121 um from a leaf.
+release 1.5 (run r42), 98 of the 148 spare flops lie within 30 um of a
+clk_core leaf and 22 within 30 um of a clk_cfg leaf. The farthest, in the
+rows that hold no logic, lie up to 152 um from a clk_core leaf and 181 um from
+a clk_cfg leaf.
 
 The cell counts of the design with and without the spares are given in the
-following table (run r35). No size figure of the design counts the spares
+following table (run r42). No size figure of the design counts the spares
 as function.
 
 =======================================  ==============  ==============
 Count                                    Without spares  With spares
 =======================================  ==============  ==============
-synthesized cells                        62,190          62,190 (none)
-placed cells, fill and taps aside        68,962          71,182
-standard-cell area                       10,279.8 um2    10,544.1 um2
+synthesized cells                        62,697          62,697 (none)
+placed cells, fill and taps aside        71,149          73,369
+standard-cell area                       10,328.5 um2    10,592.9 um2
 =======================================  ==============  ==============
 
 Routing over the block
@@ -412,7 +414,7 @@ the RAMs and the RAM power of section 9. The RAMs' own insides are not traced
 by LVS.
 
 The following items are open on the layout from which the views were written,
-which is that of release 1.3 (run r28).
+which is that of release 1.5 (run r42).
 
 - The DRC deck of the sign-off command ran on 160 of the die's 800 windows.
   The rest of the die is not checked by it.

@@ -740,18 +740,18 @@ and that bound includes its own 5% derate (11 to 13 ps at SS), so a leaf may lie
 at most about 32 ps from the mean. The goal alone does not hold that, and
 the sign-off command's port skew check at every corner does.
 
-The insertion delays of release 1.3 are given in the following table, as
-mean arrivals at the registers in the functional mode (run r28). The estimate
+The insertion delays of release 1.5 are given in the following table, as
+mean arrivals at the registers in the functional mode (run r42). The estimate
 of the tree stage puts clk_core's mean at SS about 17 to 29 ps above the
-sign-off figure (runs r23, r26 and r28), since it prices clock wires higher
-than extraction does.
+sign-off figure (runs r23, r26, r28 and r42, where it was 266.4 ps against
+239.3 ps), since it prices clock wires higher than extraction does.
 
 ======  ==================  ==================  ==============================
 Corner  clk_core            clk_cfg             clk_cfg minus clk_core
 ======  ==================  ==================  ==============================
-SS      235.1 ps            238.0 ps            +2.9 ps
-TT      180.7 ps            177.2 ps            -3.5 ps
-FF      151.3 ps            142.9 ps            -8.4 ps
+SS      239.3 ps            257.4 ps            +18.1 ps
+TT      184.1 ps            191.4 ps            +7.3 ps
+FF      155.1 ps            154.1 ps            -1.0 ps
 ======  ==================  ==================  ==============================
 
 clk_cfg has 495 registers and the smaller tree. BUFx2 LVT cells after its
@@ -761,8 +761,8 @@ than clk_core's longer wires do, so clk_cfg arrives after clk_core at SS and
 before it at FF. Paths between the clocks are timed both ways at every
 corner with these arrivals. The port budgets of each interface count from its
 own clock's mean at each corner, so an integrator must balance the block's
-clock pins to these figures and not to those of release 1.2 (section
-Insertion delay of the Douz-GME integration notes).
+clock pins to these figures and not to those of an earlier release (section
+Clocks of the Douz-GME integration notes).
 
 The RAM branch clocks each RAM at the earliest that its length from the south
 edge allows. Delay cells at the branch's start would bring the RAMs back to
@@ -1201,10 +1201,10 @@ The clusters stand on a checkerboard lattice of 26 um pitch over the core
 lattice point. A lattice point on a macro moves to the nearest row, and a
 point of the rows left farther than 26 um from every cluster gets a cluster
 of its own. Legalization moves the cells by up to about 1 um, and the 4 um
-between the lattice's 26 um and the 30 um limit cover it. Release 1.4 (run
-r36) holds 74 clusters, 71 of them on the lattice, with 2,220 cells and
-264.3 um2, 2.57% of the standard-cell area without the spares, and its
-farthest row site lies 27.0 um from a free spare flop.
+between the lattice's 26 um and the 30 um limit cover it. Release 1.5 (run
+r42) holds 74 clusters, 71 of them on the lattice, with 2,220 cells and
+264.3 um2, 2.56% of the standard-cell area without the spares, and its
+farthest row site lies 26.7 um from a free spare flop.
 
 The 30 um limit sets what a change can reach. At SS, with the flow's wire
 estimate (32.3 ohm and 0.173 fF per um), a 30 um leg adds 5.2 fF and 2.5 ps

@@ -48,16 +48,22 @@ clock tree have ideal clocks. Area is the cell area with the RAMs, in um2.
    r35   3c910ab  make signoff, clean     +30.1      0          +7.9      0         0      40,732
    r36   812f5b3  make signoff, clean     +30.1      0          +7.9      0         0      40,732
    r37   812f5b3  release bars of r36     +30.1      0          +7.9      0         0      40,732
+   r38   6c0f0f6  1.4 again, GDS, timing  +30.1      0          +7.9      0         n/a    40,732
+   r39   f3ea15f  make signoff, stopped   +23.8      0          +8.0      0         n/a    n/a
+   r40   94747b2  make signoff, clean     +15.0      0          +5.1      0         0      40,809
+   r41   516c689  make signoff, stopped   +8.2       0          +7.8      0         n/a    40,808
+   r42   9bb11fa  make signoff, clean     +8.8       0          +5.5      0         0      40,808
+   r43   9bb11fa  release bars of r42     +8.8       0          +5.5      0         0      40,808
    ====  =======  ======================  =========  =========  ========  ========  =====  ======
 
 (1) The router's own checker. r01's slack is the synthesis estimate.
 
-runs/signoff.csv holds the figures that the sign-off command wrote in r36
-for release 1.4 (``--record``). runs/r36_clones.txt, runs/r28_clones.txt,
-runs/r23_clones.txt, runs/r16_clones.txt, runs/r13_clones.txt and
-runs/r08_clones.txt list the register copies of the release 1.4, 1.3, 1.2,
-1.1 and 1.0 layouts and of the earlier copy stage, each copied from the
-layout's report. r11's figures are those of its second layout. r22's figures
+runs/signoff.csv holds the figures that the sign-off command wrote in r42
+for release 1.5 (``--record``). runs/r42_clones.txt, runs/r36_clones.txt,
+runs/r28_clones.txt, runs/r23_clones.txt, runs/r16_clones.txt,
+runs/r13_clones.txt and runs/r08_clones.txt list the register copies of the
+release 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 layouts and of the earlier copy stage,
+each copied from the layout's report. r11's figures are those of its second layout. r22's figures
 are those of its last layout, which r23 rebuilt byte for byte, and r25's
 those of release 1.3's first layout, which r26 rebuilt byte for byte. r27,
 the release bars of r26, was stopped after eight minutes, once r26's miss
@@ -65,3 +71,9 @@ was found. r33's and r34's layouts are the same, as are r35's and r36's, and
 their slack figures are those of the sign-off runs. r34 was stopped after 34
 minutes, once r33 had shown its clock power. r31's layout was judged only by
 the layout tool, the placed checks and the own spare check.
+r38 rebuilt release 1.4's layout byte for byte, and its slack figures come
+from a sign-off timing run on it. r39 was stopped after its crossing check
+failed and its own power check had run; its slacks are those of its sign-off
+timing, on a netlist that r40 replaced. r41 was stopped once its electrical
+check had failed. The layouts of r42 and of trial t4 (run record r42) are the
+same.

@@ -188,19 +188,18 @@ final pass, rounded to 8 bits, and 0 for a rejected block.
 Content and order
 -----------------
 
-The parameters are the model that the fit produced, in coordinates
-normalised to the frame centre by 2,048 pixels: the point (px, py) of the
-3840 x 2160 frame, in pixels from its top-left corner, lies at
-x = (px - 1920) / 2048 and y = (py - 1080) / 2048, so block (col, row) is
-centred at px = 32 col + 16 and py = 32 row + 16,
-and the model maps (x, y) to ((a x + b y + c) / D, (d x + e y + f) / D) with
-D = g x + h y + 1 (the Douz-GME specification, section Per-vector
-computation). A fit that stops at the
-inlier or pivot check sends the model that entered its failing pass and the
-status of the stop. If it stopped before its final pass, the map is all zero
-with MAP_VALID = 0. If it stopped in the solve of its final pass, the map holds
-that pass's weights with MAP_VALID = 1. Frames leave in the order of their fits, and a
-frame starts only after the previous frame's last beat has been accepted.
+The parameters are the model that the fit produced, in coordinates normalised to
+the frame centre by 2,048 pixels. The point (px, py) of the 3840 x 2160 frame,
+in pixels from its top-left corner, lies at x = (px - 1920) / 2048 and
+y = (py - 1080) / 2048, so block (col, row) is centred at px = 32 col + 16 and
+py = 32 row + 16. The model maps (x, y) to ((a x + b y + c) / D,
+(d x + e y + f) / D) with D = g x + h y + 1 (the Douz-GME specification, section
+Per-vector computation). A fit that stops at the inlier or pivot check sends the
+model that entered its failing pass and the status of the stop. If it stopped
+before its final pass, the map is all zero with MAP_VALID = 0. If it stopped in
+the solve of its final pass, the map holds that pass's weights with
+MAP_VALID = 1. Frames leave in the order of their fits, and a frame starts only
+after the previous frame's last beat has been accepted.
 
 Fits
 ====
